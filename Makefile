@@ -1,0 +1,114 @@
+export NUM_CORES := 8
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+-include model/model.mk
+
+BUILD := build
+
+.PHONY: FORCE
+FORCE:
+
+# a stamp holds the sums of a stage's inputs and changes only with them, so
+# a stage runs again when the content of its inputs changes, not their dates
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+copy_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
+
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2) 2>/dev/null)
+
+# hop_port
+HOP_PORT := $(BUILD)/hop_port
+HOP_PORT_CONFIG := flow/hop_port/config.mk
+HOP_PORT_JSON ?= $(firstword $(wildcard designs/hop_port.json) design.json)
+HOP_PORT_RTL ?= $(or $(call json_list,$(HOP_PORT_JSON),files),$(shell sed -e '/^\#/d' rtl/hop_port.f 2>/dev/null))
+HOP_PORT_INC ?= $(call json_list,$(HOP_PORT_JSON),inc)
+HOP_PORT_SDC ?= constraints/hop_port/func.sdc
+HOP_PORT_RESULTS := $(HOP_PORT)/orfs/results/asap7/hop_port/base
+HOP_PORT_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(HOP_PORT_CONFIG)) WORK_HOME=$(abspath $(HOP_PORT)/orfs) \
+  SDC_FILE=$(abspath $(HOP_PORT_SDC))
+hop_port_setting = $(shell $(HOP_PORT_FLOW) -s print-$(1) | sed 's/^$(1): //')
+
+.PHONY: synth-hop_port floorplan-hop_port place-hop_port check-cuts-hop_port
+
+synth-hop_port: $(HOP_PORT)/synth.v
+floorplan-hop_port: $(HOP_PORT)/floorplan.def $(HOP_PORT)/floorplan.png $(HOP_PORT)/reports/floorplan_cuts.txt
+place-hop_port: floorplan-hop_port $(HOP_PORT)/global_place.def $(HOP_PORT)/place.def $(HOP_PORT)/place.png \
+  $(HOP_PORT)/reports/place_cuts.txt $(HOP_PORT)/reports/global_place.txt $(HOP_PORT)/reports/place.txt
+
+$(HOP_PORT)/synth.stamp: FORCE
+	@test -n "$(HOP_PORT_RTL)" || { echo "hop_port: no RTL files in $(HOP_PORT_JSON)"; exit 1; }
+	$(call write_stamp,$(HOP_PORT_RTL) $(HOP_PORT_SDC) $(HOP_PORT_CONFIG) tools/synth.tcl tools/tools.mk,$(HOP_PORT_INC))
+
+$(HOP_PORT)/synth/hop_port.v: $(HOP_PORT)/synth.stamp
+	@mkdir -p $(@D)
+	printf '%s\n' $(addprefix +incdir+,$(HOP_PORT_INC)) $(HOP_PORT_RTL) > $(@D)/files.f
+	SYNTH_OUT=$(@D) SYNTH_TOP=hop_port SYNTH_FILE_LIST=$(@D)/files.f SYNTH_SDC=$(HOP_PORT_SDC) \
+	SYNTH_THREADS=$(NUM_CORES) \
+	SYNTH_LIBS="$(call hop_port_setting,SLOW_LIB_FILES)" \
+	SYNTH_LEFS="$(call hop_port_setting,TECH_LEF) $(call hop_port_setting,SC_LEF) $(call hop_port_setting,ADDITIONAL_LEFS)" \
+	SYNTH_RC="$(call hop_port_setting,SET_RC_TCL)" \
+	SYNTH_DONT_USE="$(call hop_port_setting,DONT_USE_CELLS)" \
+	/usr/bin/time -f 'synthesis: %e s, %M kB' $(call synthesize,$(@D))
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+$(HOP_PORT)/synth.v: $(HOP_PORT)/synth/hop_port.v
+	$(call copy_if_changed,$<,$@)
+
+$(HOP_PORT)/floorplan.stamp: FORCE
+	$(call write_stamp,$(HOP_PORT_SDC) $(HOP_PORT_CONFIG) flow/hop_port/floorplan.tcl \
+	  flow/hop_port/pdn.tcl flow/hop_port/pins.tcl flow/hop_port/scan.tcl flow/lib/*.tcl tools/tools.mk)
+
+$(HOP_PORT)/floorplan.odb: $(HOP_PORT)/synth.v $(HOP_PORT)/floorplan.stamp
+	@mkdir -p $(HOP_PORT_RESULTS)
+	$(call copy_if_changed,$(HOP_PORT)/synth.v,$(HOP_PORT_RESULTS)/1_2_yosys.v)
+	$(call copy_if_changed,$(HOP_PORT_SDC),$(HOP_PORT_RESULTS)/1_2_yosys.sdc)
+	/usr/bin/time -f 'floorplan: %e s, %M kB' $(HOP_PORT_FLOW) do-1_synth do-floorplan
+	cp $(HOP_PORT_RESULTS)/2_floorplan.odb $@
+
+$(HOP_PORT)/place.stamp: FORCE
+	$(call write_stamp,$(HOP_PORT_CONFIG) flow/hop_port/stitch.tcl flow/lib/*.tcl tools/tools.mk)
+
+$(HOP_PORT)/place.odb: $(HOP_PORT)/floorplan.odb $(HOP_PORT)/place.stamp
+	/usr/bin/time -f 'placement: %e s, %M kB' $(HOP_PORT_FLOW) do-place
+	cp $(HOP_PORT_RESULTS)/3_3_place_gp.odb $(HOP_PORT)/global_place.odb
+	cp $(HOP_PORT_RESULTS)/3_place.odb $@
+
+$(HOP_PORT)/global_place.odb: $(HOP_PORT)/place.odb
+
+# reports of a stage: area, cells, slack, and at global placement the
+# congestion of a global route
+$(HOP_PORT)/reports/global_place.txt: $(HOP_PORT)/place.odb
+	@mkdir -p $(@D)
+	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_global_place \
+	  STAGE_ODB=3_3_place_gp.odb STAGE_SDC=2_floorplan.sdc STAGE_ROUTE=1 \
+	  STAGE_ROUTE_REPORT=global_place_congestion.rpt > $@ 2>&1
+
+$(HOP_PORT)/reports/place.txt: $(HOP_PORT)/place.odb
+	@mkdir -p $(@D)
+	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_place \
+	  STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc > $@ 2>&1
+
+# east-west tracks at every vertical cut, against the wires that cross it
+$(HOP_PORT)/reports/%_cuts.txt: $(HOP_PORT)/%.odb flow/hop_port/cuts.tcl
+	@mkdir -p $(@D)
+	-CUTS_REPORT=$@ FLOW_LIB_DIR=flow/lib $(PNR) -db $< flow/hop_port/cuts.tcl > $(@:.txt=.log) 2>&1
+	@tail -1 $@
+
+check-cuts-hop_port: $(HOP_PORT)/place.odb
+	CUTS_REPORT=$(HOP_PORT)/reports/check_cuts.txt FLOW_LIB_DIR=flow/lib $(PNR) -db $< flow/hop_port/cuts.tcl
+
+# pictures, which the router does not draw
+$(HOP_PORT)/%.png: $(HOP_PORT)/%.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) \
+	PICTURE_LEFS="$(call hop_port_setting,TECH_LEF) $(call hop_port_setting,SC_LEF) $(call hop_port_setting,ADDITIONAL_LEFS)" \
+	  openroad -no_splash flow/lib/picture.tcl > $(@:.png=.png.log) 2>&1
+
+# layouts as DEF, which signoff and OpenROAD read
+$(HOP_PORT)/%.def: $(HOP_PORT)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR) $(FLOW_HOME)/scripts/write_def.tcl > $(@:.def=.def.log) 2>&1
