@@ -144,9 +144,11 @@ the partitions, behind a port buffer at the top).
      - 
      - chain outputs, in the same order
 
-``tx_valid`` and ``eject_valid`` are low from the third ``clk`` edge of a core
-reset until a flit leaves after the block is ready. ``reg_ack`` is low while
-either reset is asserted.
+After ``rst_n`` falls, ``eject_valid`` is low from the third ``clk`` edge and
+``tx_valid`` from the fourth, because each partition takes a registered copy
+of the synchronized reset. Both stay low until a flit leaves after the block
+is ready. ``reg_ack`` falls within three ``mgmt_clk`` edges of either reset
+and stays low while it is asserted.
 
 Register port
 -------------
@@ -154,7 +156,10 @@ Register port
 ``reg_addr`` is a word address. A read of an address that is not listed
 returns zero, and a write to it, or to a read-only register, is ignored. Every
 register reads zero in the bits that are not listed. An access completes with
-``reg_ack`` whatever its address.
+``reg_ack`` whatever its address. For a write, ``reg_rdata`` gives the
+register's value before the write. ``reg_ack`` rises at the fourth
+``mgmt_clk`` edge after the edge that samples ``reg_req``, for top and
+partition registers alike, when the block is ready and idle.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -290,15 +295,15 @@ A write to TABLE_CMD starts a table access and sets BUSY. A write command
 stores TABLE_DATA in the entry. A read command loads TABLE_DATA with the entry.
 BUSY clears when the access is done. The ledger works the same way through
 LEDGER_CMD, LEDGER_DATA_LO and LEDGER_DATA_HI, and a clear command writes a
-zero entry. A ledger command with operation 0 is ignored and leaves BUSY
-clear.
-
-While BUSY is set, writes to the command register and both data registers are
+zero entry. While BUSY is set, writes to the command register and both data registers are
 ignored. Software polls BUSY before it reads the result or starts the next
 command.
 
 Error injection
 ~~~~~~~~~~~~~~~
+
+A ledger command with operation 0 is ignored entirely, and the read value of
+LEDGER_CMD keeps the last command that was taken.
 
 A write to ERR_INJECT with either enable set arms the injection. The next flit
 that the partition places in its wheel is stored with codeword bit A inverted

@@ -344,7 +344,9 @@ the first valid source for it in this fixed order:
        yp way 0, yp way 1
 
 Every other valid source for that output in that cycle loses, is dropped and
-adds one to the output's conflict counter. The compiler keeps each output to
+adds one to the output's conflict counter. A partition flit whose output is
+not in its partition's row is neither taken nor counted; the route check at
+the schedule stage keeps such flits out of the wheel. The compiler keeps each output to
 one flit per cycle, so conflicts only follow a table error or an upset.
 
 Inject
@@ -428,9 +430,10 @@ The request is carried into ``clk`` as a level through a two-flop
 synchronizer, with the address and data held in ``mgmt_clk`` registers, and
 the acknowledge comes back the same way with the read data held in ``clk``
 registers. Each side takes the held data only after its synchronizer shows the
-level, so the data is stable when it is sampled. An access takes about three
-``mgmt_clk`` cycles and a few ``clk`` cycles, and more for a partition
-register. The port never waits on traffic: table and ledger accesses are
+level, so the data is stable when it is sampled. An access is acknowledged at
+the fourth ``mgmt_clk`` edge after the one that samples ``reg_req``, for a
+partition register too. The management side never raises ``reg_ack`` while
+``reg_req`` is low. The port never waits on traffic: table and ledger accesses are
 started by a register write and complete later, shown by a busy bit.
 
 Partition registers are reached over a register bus from the top to each
@@ -491,6 +494,11 @@ A core reset alone, while ``mgmt_clk`` keeps running:
 - A register request that is open stays unacknowledged until the block is
   ready, and is then performed. If it had already been performed before the
   reset, the reset has undone its effect, and it is performed once more.
+- If ``reg_ack`` was already high, it falls about three ``mgmt_clk`` cycles
+  after the reset starts. A master that keeps ``reg_req`` high then gets the
+  access repeated and acknowledged again after the block is ready. A master
+  that drops ``reg_req`` during the reset may or may not see the access
+  repeated, and gets no second ``reg_ack``.
 
 Management reset
 ~~~~~~~~~~~~~~~~
@@ -572,6 +580,8 @@ each applicable alone.
    late when w + t < 0 and early when w + t > 61, and the egress adds w + t to
    the cumulative slack. Two spare flops carry t from the schedule stage to
    the trim stage. The trim is pending the compiler team's approval.
-2. Ledger saturation. The status bit ``LEDGER_SAT`` is set whenever an eject
-   update saturates either ledger field, and is cleared by writing one to it.
+2. Ledger saturation. The status bit ``LEDGER_SAT`` is set whenever the sum
+   of an eject update exceeds the range of either ledger field, so that the
+   field is held at all ones, and is cleared by writing one to it. An update
+   that lands exactly on all ones does not set it.
    A set and a clear in the same cycle leave it set. A0 reads the bit as 0.
