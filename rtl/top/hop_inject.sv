@@ -1,0 +1,70 @@
+module hop_inject (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+  input  logic           ready,
+  input  logic           inject_valid,
+  input  logic [1:0]     inject_port,
+  input  logic [1087:0]  inject_flit,
+  output logic           taken,
+  output logic           code_valid,
+  output logic [1:0]     code_port,
+  output logic [1234:0]  code
+);
+
+  // edge 1: input register
+  logic          accept;
+  logic          flit_valid;
+  logic [1:0]    flit_port;
+  logic [1087:0] flit;
+
+  assign accept = inject_valid & ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flit_valid <= 1'b0;
+    end else begin
+      flit_valid <= accept;
+    end
+  end
+
+  hop_gated_register #(
+    .WIDTH (1090)
+  ) u_flit (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (accept),
+    .data_in  ({inject_port, inject_flit}),
+    .data_out ({flit_port, flit})
+  );
+
+  assign taken = flit_valid;
+
+  // edge 2: codeword with a zero wait
+  logic [1234:0] encoded;
+
+  hop_flit_encode u_encode (
+    .flit        (flit),
+    .wait_cycles (6'd0),
+    .code        (encoded)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      code_valid <= 1'b0;
+    end else begin
+      code_valid <= flit_valid;
+    end
+  end
+
+  hop_gated_register #(
+    .WIDTH (1237)
+  ) u_code (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (flit_valid),
+    .data_in  ({flit_port, encoded}),
+    .data_out ({code_port, code})
+  );
+
+endmodule
