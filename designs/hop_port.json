@@ -1,0 +1,88 @@
+{
+  "top": "hop_port",
+  "files": [
+    "rtl/common/hop_clock_gate.sv",
+    "rtl/common/hop_counter.sv",
+    "rtl/common/hop_table_ram.sv",
+    "rtl/common/hop_wheel_rf.sv",
+    "rtl/common/hop_flit_encode.sv",
+    "rtl/common/hop_flit_decode.sv",
+    "rtl/common/hop_egress.sv",
+    "rtl/port/hop_port_gated_bank.sv",
+    "rtl/port/hop_port_ingress.sv",
+    "rtl/port/hop_port_lookup.sv",
+    "rtl/port/hop_port_wheel.sv",
+    "rtl/port/hop_port_regs.sv",
+    "rtl/port/hop_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hop_retimer_tb",
+    "files": [
+      "rtl/common/hop_sync.sv",
+      "rtl/common/hop_reset_sync.sv",
+      "rtl/common/hop_ledger_rf.sv",
+      "rtl/top/hop_gated_register.sv",
+      "rtl/top/hop_crossbar_output.sv",
+      "rtl/top/hop_crossbar.sv",
+      "rtl/top/hop_inject.sv",
+      "rtl/top/hop_eject.sv",
+      "rtl/top/hop_ledger.sv",
+      "rtl/top/hop_register_mgmt.sv",
+      "rtl/top/hop_register_core.sv",
+      "rtl/top/hop_top_registers.sv",
+      "rtl/top/hop_retimer.sv",
+      "tb/hop_retimer_model.sv",
+      "tb/hop_retimer_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_port_xm",
+    "plusargs": [
+      "+test=workload",
+      "+test=drops",
+      "+test=conflicts",
+      "+test=errors",
+      "+test=access",
+      "+test=ledger",
+      "+test=reset_core",
+      "+test=reset_mgmt",
+      "+test=reset_random",
+      "+test=registers",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/hop_retimer_model.sv",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/hop_port/config.mk",
+    "sdc": [
+      "constraints/hop_port/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_link_payload_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
