@@ -34,8 +34,8 @@ are derated by 5%, early and late. The schedule table RAMs and both register
 files have a typical view only, so their arcs are derated by 10% instead, and
 every figure that rests on them is an estimate.
 
-Case analysis holds ``scan_en`` and ``test_mode`` at 0 in ``func`` and at 1
-in ``shift``. In ``shift`` every register takes its scan input, every clock
+Case analysis holds ``scan_en`` and, at the top, ``test_mode`` at 0 in
+``func`` and at 1 in ``shift``. In ``shift`` every register takes its scan input, every clock
 gate is open, and the reset pins reach the registers through the bypass of
 their synchronizers.
 
@@ -285,8 +285,9 @@ timed as a synchronous input.
 Exceptions
 ----------
 
-The partition's only exceptions are the case analysis on ``scan_en`` and
-``test_mode`` in each mode. The top adds, in each mode, a maximum delay with
+The partition's only exception is the case analysis on ``scan_en`` in each
+mode, since the partition has no reset synchronizer and so no test mode
+input. The top adds, in each mode, a maximum delay with
 no hold check from each reset pin and from each clock to the other. Neither
 level has a false path for setup, a multicycle path or a disabled arc.
 

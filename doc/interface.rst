@@ -157,7 +157,7 @@ Register port
 returns zero, and a write to it, or to a read-only register, is ignored. Every
 register reads zero in the bits that are not listed. An access completes with
 ``reg_ack`` whatever its address. For a write, ``reg_rdata`` gives the
-register's value before the write. ``reg_ack`` rises at the fourth
+top register's value before the write, and zero for a partition register. ``reg_ack`` rises at the fourth
 ``mgmt_clk`` edge after the edge that samples ``reg_req``, for top and
 partition registers alike, when the block is ready and idle.
 
@@ -308,7 +308,8 @@ LEDGER_CMD keeps the last command that was taken.
 A write to ERR_INJECT with either enable set arms the injection. The next flit
 that the partition places in its wheel is stored with codeword bit A inverted
 (if enable A) and bit B inverted (if enable B), and both enables then clear.
-A bit number above 1,234 changes nothing. Codeword bits are numbered as in
+A bit number above 1,234 changes nothing, and so does bit B when it equals
+bit A with both enabled. Codeword bits are numbered as in
 the specification's SEC-DED codeword section.
 
 Where requests meet
@@ -420,10 +421,10 @@ The partition ``hop_port`` is placed four times. Its ports are all on
      - out
      - 1
      - out of reset and the table sweep done
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
-     - test controls
+     - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8

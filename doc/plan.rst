@@ -481,8 +481,10 @@ with arbitrary contents, and no other initial value is assumed.
 The block is ready when the core reset has ended and both sweeps are done. The
 minimum length of ``rst_n`` is 300 ``clk`` cycles with ``clk`` running, which
 covers the two synchronizer flops, the partition copy and the longer sweep.
-A shorter reset still gives a correct state, because the sweeps always run to
-their end, but the block is then ready later than the end of the reset.
+A reset of that length sweeps both memories from any start state, and the
+block is ready a few cycles after it ends. After a shorter reset the sweeps
+go on to their end and the block is ready at most 256 cycles later, but from
+power-up a shorter reset can leave some table entries unswept.
 
 A core reset alone, while ``mgmt_clk`` keeps running:
 

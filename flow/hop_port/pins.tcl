@@ -40,7 +40,7 @@ place_bus [concat [bus_bits xb_in_valid] [bus_bits xb_in_code]] M4 right $south_
 # control, register port, count and test pins
 set control {}
 foreach base {xb_out_valid xb_out_dest ready cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata
-              sched_count link_id clk rst_n test_mode scan_en scan_in scan_out} {
+              sched_count link_id clk rst_n scan_en scan_in scan_out} {
   set control [concat $control [bus_bits $base]]
 }
 place_bus $control M6 right [expr {$south_top + $way1_reach}] [expr {$north_bottom - $way1_reach}]

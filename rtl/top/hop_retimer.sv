@@ -137,7 +137,6 @@ module hop_retimer (
     .cfg_rdata    (cfg_rdata[63:32]),
     .ready        (port_ready[0]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in[7:0]),
     .scan_out     (scan_out[7:0])
   );
@@ -164,7 +163,6 @@ module hop_retimer (
     .cfg_rdata    (cfg_rdata[31:0]),
     .ready        (port_ready[1]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in[15:8]),
     .scan_out     (scan_out[15:8])
   );
@@ -191,7 +189,6 @@ module hop_retimer (
     .cfg_rdata    (cfg_rdata[127:96]),
     .ready        (port_ready[2]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in[23:16]),
     .scan_out     (scan_out[23:16])
   );
@@ -218,7 +215,6 @@ module hop_retimer (
     .cfg_rdata    (cfg_rdata[95:64]),
     .ready        (port_ready[3]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in[31:24]),
     .scan_out     (scan_out[31:24])
   );
