@@ -1,0 +1,74 @@
+export PLATFORM = asap7
+export DESIGN_NAME = hop_retimer
+export DESIGN_NICKNAME = hop_retimer
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export TOP_DIR
+export FLOW_LIB_DIR := $(abspath $(TOP_DIR)/../lib)
+
+# constraints
+export SDC_FILE ?= $(abspath $(TOP_DIR)/../../constraints/hop_retimer/func.sdc)
+export TOP_SDC = $(SDC_FILE)
+
+# libraries
+# LVT comes first, so it gives the flops, taps and clock buffers
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+
+# partition views, from the partition's own flow
+export HOP_PORT_LEF ?= $(abspath $(TOP_DIR)/../../build/hop_port/views/hop_port.lef)
+export HOP_PORT_SLOW_LIB ?= $(abspath $(TOP_DIR)/../../build/hop_port/views/hop_port_slow.lib)
+export HOP_PORT_FAST_LIB ?= $(abspath $(TOP_DIR)/../../build/hop_port/views/hop_port_fast.lib)
+
+export MACRO_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(HOP_PORT_LEF)
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(HOP_PORT_SLOW_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(HOP_PORT_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(HOP_PORT_FAST_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# the platform sets its own list after this file, so the override keeps ours
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*
+export DONT_USE_CELLS
+
+# floorplan
+# the die follows from the partition outline: two columns of partitions with
+# a channel between the rows, port buffer strips on the west and east edges,
+# a margin north and south, and the middle column between the columns
+export HOP_STRIP_WIDTH = 8.0
+export HOP_EDGE_MARGIN = 7.0
+export HOP_CHANNEL = 10.0
+export HOP_MIDDLE_WIDTH = 190.0
+export DIE_AREA := $(shell tclsh $(TOP_DIR)/outline.tcl $(HOP_PORT_LEF) die)
+export CORE_AREA := $(shell tclsh $(TOP_DIR)/outline.tcl $(HOP_PORT_LEF) core)
+
+# sensor cluster, centred in the middle column, north of the die centre
+export HOP_SENSOR_SIZE = 40.0
+export HOP_SENSOR_HALO = 2.0
+export HOP_SENSOR_NORTH = 48.0
+
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/post_pdn.tcl
+
+# routing layers
+# M8 and M9 carry the supply alone
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.35
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/stitch.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_DIR)/pre_clock.tcl
+export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl

@@ -1,0 +1,102 @@
+source $::env(FLOW_LIB_DIR)/query.tcl
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set tech [$block getTech]
+lassign [die_box] die_left die_bottom die_right die_top
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set center_x [expr {($die_left + $die_right) / 2}]
+set center_y [expr {($die_bottom + $die_top) / 2}]
+
+# pin edges of the partitions
+# The link pins face the port buffer strip and the crossbar pins a band of
+# the middle column. Via stacks of the grid down to the rails would stand in
+# the way of their wires on M4 and M6, so M5 and M6 straps stay out of both
+# while the grid is built. The keep-outs go again once it stands.
+set crossbar_band 4.0
+set ::grid_keepouts {}
+foreach inst [insts_of_master hop_port] {
+  lassign [inst_box $inst] left bottom right top
+  if {[$inst getOrient] eq "R0"} {
+    set strip [list $core_left $bottom $left $top]
+    set band [list $right $bottom [expr {$right + $crossbar_band}] $top]
+  } else {
+    set strip [list $right $bottom $core_right $top]
+    set band [list [expr {$left - $crossbar_band}] $bottom $left $top]
+  }
+  foreach area [list $strip $band] {
+    lassign $area x0 y0 x1 y1
+    foreach layer_name {M5 M6} {
+      lappend ::grid_keepouts [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    }
+  }
+}
+
+# core grid
+# the top's supply pins are its M9 straps, where the bumps land
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 4.32 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 8.64 -offset 0.5
+
+# The rails of the port buffer strips join a pair of M3 straps in each strip,
+# which put no shape on M4 or M6. The pattern repeats once, from the west
+# strip to the east one.
+set strip_width [expr {$::env(HOP_STRIP_WIDTH) - $core_left}]
+set m3_offset [snap [expr {$strip_width * 0.35}] 0.036]
+set m3_spacing [snap [expr {$strip_width * 0.3}] 0.036]
+add_pdn_stripe -grid core -layer M3 -width 0.234 -spacing $m3_spacing \
+  -pitch [expr {$core_right - $core_left - $strip_width}] -offset $m3_offset
+
+# M7 straps alternate every 6 um with a VDD strap on the die's centre line.
+# The east copies mirror the west ones about that line, so every partition
+# takes its supply at the same points of its own M6 straps.
+set m7_pitch 12.0
+set m7_width 0.544
+set m7_offset [expr {fmod($center_x - $core_left, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset $m7_offset
+
+# M8 and M9 follow the bumps. Each rail has a bump every 50 um, VDD and VSS
+# lie apart by half that in both directions, and every bump has a strap of
+# its own net under it on both layers.
+set strap_width 1.6
+set strap_pitch 10.0
+set bump_pitch 50.0
+set m9_offset [expr {fmod($center_x - $bump_pitch / 4 - $core_left + $bump_pitch, $strap_pitch)}]
+set m8_offset [expr {fmod($center_y - $bump_pitch / 4 - $core_bottom + $bump_pitch, $strap_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+  -pitch $strap_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+  -pitch $strap_pitch -offset $m9_offset
+
+# pdngen's own vias from M6 to M7 stand 34 nm apart and from M8 to M9 too
+# close for the deck, so both take a wider cut pitch
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions
+# their supply pins are their M6 straps, which the M7 straps cross
+define_pdn_grid -name partitions -macro -cells hop_port -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# ledger
+# supply pins on M4, under the core M5 straps
+define_pdn_grid -name ledger -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid ledger -layers {M4 M5}

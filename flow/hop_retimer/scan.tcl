@@ -1,0 +1,3 @@
+source $::env(FLOW_LIB_DIR)/scan.tcl
+
+swap_to_scan scan_en
