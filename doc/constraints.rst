@@ -153,7 +153,7 @@ capacitance:
      - 549
      - 140
      - 549
-   * - ``xb_out_valid``, ``xb_out_dest``, ``xb_out_code``
+   * - ``xb_out_next_valid``, ``xb_out_next_dest``, ``xb_out_code``
      - out
      - 549
      - 140

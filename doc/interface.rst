@@ -393,14 +393,15 @@ The partition ``hop_port`` is placed four times. Its ports are all on
      - in
      - 32
      - schedule count
-   * - ``xb_out_valid``
+   * - ``xb_out_next_valid``
      - out
      - 2
-     - launch register valid, one a way
-   * - ``xb_out_dest``
+     - read-stage valid, one a way, one cycle ahead of ``xb_out_code``
+   * - ``xb_out_next_dest``
      - out
      - 6
-     - output code, 3 bits a way (way w in bits 3w+2:3w)
+     - read-stage output code, 3 bits a way (way w in bits 3w+2:3w), zero for
+       an empty way
    * - ``xb_out_code``
      - out
      - 2470

@@ -225,13 +225,15 @@ A + 12 + w, which is D when the count advances by one a cycle.
    * - 7 + w
      - read
      - Both ways of the read slot are read, their occupancy and destination
-       registered and cleared.
+       registered, sent to the crossbar and cleared.
    * - 8 + w
      - launch
-     - Read data registered at the partition's inner edge.
+     - Read data registered at the partition's inner edge. The crossbar
+       registers each output's grant.
    * - 9 + w
      - cross
-     - Crossbar output register in the middle column.
+     - Crossbar output register in the middle column takes the granted
+       codeword.
    * - 10 + w
      - land
      - Egress input register at the receiving partition's inner edge.
@@ -291,7 +293,9 @@ Wheel
 The wheel has 64 slots and ``WAYS`` ways (2 as built). A free-running 6-bit
 read slot counter advances every cycle. At every edge the current read slot is
 read in both ways, the occupancy and destination of both ways are registered
-for the launch stage, and both occupancy bits are cleared.
+and sent to the crossbar one cycle ahead of the codewords, and both
+occupancy bits are cleared. A set and a clear of one slot at one edge would
+leave the set, but with w at most 61 they never meet.
 
 At the place edge the target slot is the read slot of that edge plus 2 + w,
 modulo 64, which is the slot read at edge 7 + w. The way choice takes the
@@ -349,12 +353,23 @@ not in its partition's row is neither taken nor counted; the route check at
 the schedule stage keeps such flits out of the wheel. The compiler keeps each output to
 one flit per cycle, so conflicts only follow a table error or an upset.
 
+The grants are computed a cycle ahead, from the read-stage valid and output
+code of each way and from the inject unit's input register, and registered at
+the launch edge beside the codewords, in one copy for each 64-bit slice of
+the select. The cross register then only takes the AND-OR of the registered
+grants and the codewords, so the priority logic and its fanout are out of
+the cycle that crosses the middle column. Conflicts are counted at the same
+edge as the grant would have taken effect. The grants have their own
+registered copy of the core reset, one edge behind it, like the launch
+registers that they follow.
+
 Inject
 ------
 
 An inject flit enters on ``inject_flit`` with ``inject_valid`` and the link
 code ``inject_port`` (0 X+, 1 X-, 2 Y+, 3 Y-). It is registered (edge 1),
-encoded with a zero wait field (edge 2) and enters the crossbar at edge 3. It
+encoded with a zero wait field and its grant registered (edge 2), and enters
+the crossbar at edge 3. It
 leaves on its link at edge 6, six cycles after it was on the inject pins, with
 its cumulative slack unchanged. Inject flits cannot go to eject.
 

@@ -3,7 +3,7 @@ design = "design.json"
 
 # the partition's views; an early run may point them at a placed partition
 [vars]
-port_views = "build/hop_port/abstract"
+port_views = "build/hop_port/views"
 
 [files]
 synth = "build/hop_retimer/synth.v"

@@ -9,8 +9,8 @@ module hop_port #(
   output logic                 tx_valid,
   output logic [1087:0]        tx_flit,
   input  logic [31:0]          sched_count,
-  output logic [WAYS-1:0]      xb_out_valid,
-  output logic [3*WAYS-1:0]    xb_out_dest,
+  output logic [WAYS-1:0]      xb_out_next_valid,
+  output logic [3*WAYS-1:0]    xb_out_next_dest,
   output logic [1235*WAYS-1:0] xb_out_code,
   input  logic                 xb_in_valid,
   input  logic [1234:0]        xb_in_code,
@@ -108,24 +108,24 @@ module hop_port #(
   );
 
   hop_port_wheel #(.WAYS(WAYS)) u_wheel (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .place_valid      (place_valid),
-    .place_output     (place_output),
-    .place_target     (place_target),
-    .place_target_hot (place_target_hot),
-    .code             (code),
-    .error_bit_a      (error_bit_a),
-    .error_enable_a   (error_enable_a),
-    .error_bit_b      (error_bit_b),
-    .error_enable_b   (error_enable_b),
-    .placed           (placed),
-    .slot_full        (slot_full),
-    .read_slot        (read_slot),
-    .xb_out_valid     (xb_out_valid),
-    .xb_out_dest      (xb_out_dest),
-    .xb_out_code      (xb_out_code)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .place_valid       (place_valid),
+    .place_output      (place_output),
+    .place_target      (place_target),
+    .place_target_hot  (place_target_hot),
+    .code              (code),
+    .error_bit_a       (error_bit_a),
+    .error_enable_a    (error_enable_a),
+    .error_bit_b       (error_bit_b),
+    .error_enable_b    (error_enable_b),
+    .placed            (placed),
+    .slot_full         (slot_full),
+    .read_slot         (read_slot),
+    .xb_out_next_valid (xb_out_next_valid),
+    .xb_out_next_dest  (xb_out_next_dest),
+    .xb_out_code       (xb_out_code)
   );
 
   hop_egress u_egress (

@@ -16,8 +16,8 @@ module hop_port_wheel #(
   output logic                 placed,
   output logic                 slot_full,
   output logic [5:0]           read_slot,
-  output logic [WAYS-1:0]      xb_out_valid,
-  output logic [3*WAYS-1:0]    xb_out_dest,
+  output logic [WAYS-1:0]      xb_out_next_valid,
+  output logic [3*WAYS-1:0]    xb_out_next_dest,
   output logic [1235*WAYS-1:0] xb_out_code
 );
 
@@ -129,8 +129,19 @@ module hop_port_wheel #(
 
   always_ff @(posedge clk) begin
     for (int way = 0; way < WAYS; way++) begin
-      read_valid_destination[way] <= read_destination[way];
+      if (!rst_n) begin
+        read_valid_destination[way] <= '0;
+      end else begin
+        read_valid_destination[way] <= read_destination[way];
+      end
     end
+  end
+
+  // the crossbar grants from the read stage, one edge ahead of the launch
+  assign xb_out_next_valid = read_valid;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_next_dest
+    assign xb_out_next_dest[3*way +: 3] = read_valid_destination[way];
   end
 
   // error injection
@@ -185,20 +196,6 @@ module hop_port_wheel #(
   assign write_data = {{(64 * SLICES - CODE_BITS){1'b0}}, write_code};
 
   // ways, launch registers at the crossbar edge
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      xb_out_valid <= '0;
-    end else begin
-      xb_out_valid <= read_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int way = 0; way < WAYS; way++) begin
-      xb_out_dest[3*way +: 3] <= read_valid_destination[way];
-    end
-  end
-
   logic [64*SLICES-1:0] read_data [WAYS];
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way

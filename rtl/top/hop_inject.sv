@@ -7,8 +7,7 @@ module hop_inject (
   input  logic [1:0]     inject_port,
   input  logic [1087:0]  inject_flit,
   output logic           taken,
-  output logic           code_valid,
-  output logic [1:0]     code_port,
+  output logic [1:0]     taken_port,
   output logic [1234:0]  code
 );
 
@@ -38,7 +37,9 @@ module hop_inject (
     .data_out ({flit_port, flit})
   );
 
+  // the crossbar grants from these, one edge ahead of the codeword
   assign taken = flit_valid;
+  assign taken_port = flit_port;
 
   // edge 2: codeword with a zero wait
   logic [1234:0] encoded;
@@ -49,22 +50,14 @@ module hop_inject (
     .code        (encoded)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      code_valid <= 1'b0;
-    end else begin
-      code_valid <= flit_valid;
-    end
-  end
-
   hop_gated_register #(
-    .WIDTH (1237)
+    .WIDTH (1235)
   ) u_code (
     .clk      (clk),
     .scan_en  (scan_en),
     .enable   (flit_valid),
-    .data_in  ({flit_port, encoded}),
-    .data_out ({code_port, code})
+    .data_in  (encoded),
+    .data_out (code)
   );
 
 endmodule

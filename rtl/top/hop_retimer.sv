@@ -47,6 +47,7 @@ module hop_retimer (
   logic       mgmt_sync_rst_n;
   logic [3:0] port_reset_copy;
   logic [3:0] port_rst_n;
+  logic [4:0] launch_reset_copy;
 
   hop_reset_sync u_reset_sync_core (
     .clk       (clk),
@@ -71,6 +72,12 @@ module hop_retimer (
 
   assign port_rst_n = port_reset_copy;
 
+  // one copy for each crossbar output, whose grant registers stand for the
+  // partitions' launch registers and must clear in step with them
+  always_ff @(posedge clk) begin
+    launch_reset_copy <= {5{core_rst_n}};
+  end
+
   // readiness
   logic       ready;
   logic       ledger_ready;
@@ -85,17 +92,17 @@ module hop_retimer (
   end
 
   // partitions
-  logic [1:0]    xm_out_valid;
-  logic [5:0]    xm_out_dest;
+  logic [1:0]    xm_next_valid;
+  logic [5:0]    xm_next_dest;
   logic [2469:0] xm_out_code;
-  logic [1:0]    xp_out_valid;
-  logic [5:0]    xp_out_dest;
+  logic [1:0]    xp_next_valid;
+  logic [5:0]    xp_next_dest;
   logic [2469:0] xp_out_code;
-  logic [1:0]    ym_out_valid;
-  logic [5:0]    ym_out_dest;
+  logic [1:0]    ym_next_valid;
+  logic [5:0]    ym_next_dest;
   logic [2469:0] ym_out_code;
-  logic [1:0]    yp_out_valid;
-  logic [5:0]    yp_out_dest;
+  logic [1:0]    yp_next_valid;
+  logic [5:0]    yp_next_dest;
   logic [2469:0] yp_out_code;
 
   logic          xm_in_valid;
@@ -116,107 +123,107 @@ module hop_retimer (
 
   // register buses are indexed by output code: 0 xp, 1 xm, 2 yp, 3 ym
   hop_port u_port_xm (
-    .clk          (clk),
-    .rst_n        (port_rst_n[0]),
-    .link_id      (2'd1),
-    .rx_valid     (link_xm_rx_valid),
-    .rx_flit      (link_xm_rx_flit),
-    .tx_valid     (link_xm_tx_valid),
-    .tx_flit      (link_xm_tx_flit),
-    .sched_count  (sched_count),
-    .xb_out_valid (xm_out_valid),
-    .xb_out_dest  (xm_out_dest),
-    .xb_out_code  (xm_out_code),
-    .xb_in_valid  (xm_in_valid),
-    .xb_in_code   (xm_in_code),
-    .cfg_req      (cfg_req[1]),
-    .cfg_write    (cfg_write[1]),
-    .cfg_addr     (cfg_addr[15:8]),
-    .cfg_wdata    (cfg_wdata[63:32]),
-    .cfg_ack      (cfg_ack[1]),
-    .cfg_rdata    (cfg_rdata[63:32]),
-    .ready        (port_ready[0]),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in[7:0]),
-    .scan_out     (scan_out[7:0])
+    .clk               (clk),
+    .rst_n             (port_rst_n[0]),
+    .link_id           (2'd1),
+    .rx_valid          (link_xm_rx_valid),
+    .rx_flit           (link_xm_rx_flit),
+    .tx_valid          (link_xm_tx_valid),
+    .tx_flit           (link_xm_tx_flit),
+    .sched_count       (sched_count),
+    .xb_out_next_valid (xm_next_valid),
+    .xb_out_next_dest  (xm_next_dest),
+    .xb_out_code       (xm_out_code),
+    .xb_in_valid       (xm_in_valid),
+    .xb_in_code        (xm_in_code),
+    .cfg_req           (cfg_req[1]),
+    .cfg_write         (cfg_write[1]),
+    .cfg_addr          (cfg_addr[15:8]),
+    .cfg_wdata         (cfg_wdata[63:32]),
+    .cfg_ack           (cfg_ack[1]),
+    .cfg_rdata         (cfg_rdata[63:32]),
+    .ready             (port_ready[0]),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[7:0]),
+    .scan_out          (scan_out[7:0])
   );
 
   hop_port u_port_xp (
-    .clk          (clk),
-    .rst_n        (port_rst_n[1]),
-    .link_id      (2'd0),
-    .rx_valid     (link_xp_rx_valid),
-    .rx_flit      (link_xp_rx_flit),
-    .tx_valid     (link_xp_tx_valid),
-    .tx_flit      (link_xp_tx_flit),
-    .sched_count  (sched_count),
-    .xb_out_valid (xp_out_valid),
-    .xb_out_dest  (xp_out_dest),
-    .xb_out_code  (xp_out_code),
-    .xb_in_valid  (xp_in_valid),
-    .xb_in_code   (xp_in_code),
-    .cfg_req      (cfg_req[0]),
-    .cfg_write    (cfg_write[0]),
-    .cfg_addr     (cfg_addr[7:0]),
-    .cfg_wdata    (cfg_wdata[31:0]),
-    .cfg_ack      (cfg_ack[0]),
-    .cfg_rdata    (cfg_rdata[31:0]),
-    .ready        (port_ready[1]),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in[15:8]),
-    .scan_out     (scan_out[15:8])
+    .clk               (clk),
+    .rst_n             (port_rst_n[1]),
+    .link_id           (2'd0),
+    .rx_valid          (link_xp_rx_valid),
+    .rx_flit           (link_xp_rx_flit),
+    .tx_valid          (link_xp_tx_valid),
+    .tx_flit           (link_xp_tx_flit),
+    .sched_count       (sched_count),
+    .xb_out_next_valid (xp_next_valid),
+    .xb_out_next_dest  (xp_next_dest),
+    .xb_out_code       (xp_out_code),
+    .xb_in_valid       (xp_in_valid),
+    .xb_in_code        (xp_in_code),
+    .cfg_req           (cfg_req[0]),
+    .cfg_write         (cfg_write[0]),
+    .cfg_addr          (cfg_addr[7:0]),
+    .cfg_wdata         (cfg_wdata[31:0]),
+    .cfg_ack           (cfg_ack[0]),
+    .cfg_rdata         (cfg_rdata[31:0]),
+    .ready             (port_ready[1]),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[15:8]),
+    .scan_out          (scan_out[15:8])
   );
 
   hop_port u_port_ym (
-    .clk          (clk),
-    .rst_n        (port_rst_n[2]),
-    .link_id      (2'd3),
-    .rx_valid     (link_ym_rx_valid),
-    .rx_flit      (link_ym_rx_flit),
-    .tx_valid     (link_ym_tx_valid),
-    .tx_flit      (link_ym_tx_flit),
-    .sched_count  (sched_count),
-    .xb_out_valid (ym_out_valid),
-    .xb_out_dest  (ym_out_dest),
-    .xb_out_code  (ym_out_code),
-    .xb_in_valid  (ym_in_valid),
-    .xb_in_code   (ym_in_code),
-    .cfg_req      (cfg_req[3]),
-    .cfg_write    (cfg_write[3]),
-    .cfg_addr     (cfg_addr[31:24]),
-    .cfg_wdata    (cfg_wdata[127:96]),
-    .cfg_ack      (cfg_ack[3]),
-    .cfg_rdata    (cfg_rdata[127:96]),
-    .ready        (port_ready[2]),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in[23:16]),
-    .scan_out     (scan_out[23:16])
+    .clk               (clk),
+    .rst_n             (port_rst_n[2]),
+    .link_id           (2'd3),
+    .rx_valid          (link_ym_rx_valid),
+    .rx_flit           (link_ym_rx_flit),
+    .tx_valid          (link_ym_tx_valid),
+    .tx_flit           (link_ym_tx_flit),
+    .sched_count       (sched_count),
+    .xb_out_next_valid (ym_next_valid),
+    .xb_out_next_dest  (ym_next_dest),
+    .xb_out_code       (ym_out_code),
+    .xb_in_valid       (ym_in_valid),
+    .xb_in_code        (ym_in_code),
+    .cfg_req           (cfg_req[3]),
+    .cfg_write         (cfg_write[3]),
+    .cfg_addr          (cfg_addr[31:24]),
+    .cfg_wdata         (cfg_wdata[127:96]),
+    .cfg_ack           (cfg_ack[3]),
+    .cfg_rdata         (cfg_rdata[127:96]),
+    .ready             (port_ready[2]),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[23:16]),
+    .scan_out          (scan_out[23:16])
   );
 
   hop_port u_port_yp (
-    .clk          (clk),
-    .rst_n        (port_rst_n[3]),
-    .link_id      (2'd2),
-    .rx_valid     (link_yp_rx_valid),
-    .rx_flit      (link_yp_rx_flit),
-    .tx_valid     (link_yp_tx_valid),
-    .tx_flit      (link_yp_tx_flit),
-    .sched_count  (sched_count),
-    .xb_out_valid (yp_out_valid),
-    .xb_out_dest  (yp_out_dest),
-    .xb_out_code  (yp_out_code),
-    .xb_in_valid  (yp_in_valid),
-    .xb_in_code   (yp_in_code),
-    .cfg_req      (cfg_req[2]),
-    .cfg_write    (cfg_write[2]),
-    .cfg_addr     (cfg_addr[23:16]),
-    .cfg_wdata    (cfg_wdata[95:64]),
-    .cfg_ack      (cfg_ack[2]),
-    .cfg_rdata    (cfg_rdata[95:64]),
-    .ready        (port_ready[3]),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in[31:24]),
-    .scan_out     (scan_out[31:24])
+    .clk               (clk),
+    .rst_n             (port_rst_n[3]),
+    .link_id           (2'd2),
+    .rx_valid          (link_yp_rx_valid),
+    .rx_flit           (link_yp_rx_flit),
+    .tx_valid          (link_yp_tx_valid),
+    .tx_flit           (link_yp_tx_flit),
+    .sched_count       (sched_count),
+    .xb_out_next_valid (yp_next_valid),
+    .xb_out_next_dest  (yp_next_dest),
+    .xb_out_code       (yp_out_code),
+    .xb_in_valid       (yp_in_valid),
+    .xb_in_code        (yp_in_code),
+    .cfg_req           (cfg_req[2]),
+    .cfg_write         (cfg_write[2]),
+    .cfg_addr          (cfg_addr[23:16]),
+    .cfg_wdata         (cfg_wdata[95:64]),
+    .cfg_ack           (cfg_ack[2]),
+    .cfg_rdata         (cfg_rdata[95:64]),
+    .ready             (port_ready[3]),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[31:24]),
+    .scan_out          (scan_out[31:24])
   );
 
   // the top's own chains are stitched after placement
@@ -224,8 +231,7 @@ module hop_retimer (
 
   // inject
   logic          inject_taken;
-  logic          inject_code_valid;
-  logic [1:0]    inject_code_port;
+  logic [1:0]    inject_taken_port;
   logic [1234:0] inject_code;
 
   hop_inject u_inject (
@@ -237,8 +243,7 @@ module hop_retimer (
     .inject_port  (inject_port),
     .inject_flit  (inject_flit),
     .taken        (inject_taken),
-    .code_valid   (inject_code_valid),
-    .code_port    (inject_code_port),
+    .taken_port   (inject_taken_port),
     .code         (inject_code)
   );
 
@@ -248,35 +253,36 @@ module hop_retimer (
   logic [14:0]   conflicts;
 
   hop_crossbar u_crossbar (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .xm_valid     (xm_out_valid),
-    .xm_dest      (xm_out_dest),
-    .xm_code      (xm_out_code),
-    .xp_valid     (xp_out_valid),
-    .xp_dest      (xp_out_dest),
-    .xp_code      (xp_out_code),
-    .ym_valid     (ym_out_valid),
-    .ym_dest      (ym_out_dest),
-    .ym_code      (ym_out_code),
-    .yp_valid     (yp_out_valid),
-    .yp_dest      (yp_out_dest),
-    .yp_code      (yp_out_code),
-    .inject_valid (inject_code_valid),
-    .inject_port  (inject_code_port),
-    .inject_code  (inject_code),
-    .xp_out_valid (xp_in_valid),
-    .xp_out_code  (xp_in_code),
-    .xm_out_valid (xm_in_valid),
-    .xm_out_code  (xm_in_code),
-    .yp_out_valid (yp_in_valid),
-    .yp_out_code  (yp_in_code),
-    .ym_out_valid (ym_in_valid),
-    .ym_out_code  (ym_in_code),
-    .eject_valid  (eject_in_valid),
-    .eject_code   (eject_in_code),
-    .conflicts    (conflicts)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .launch_rst_n      (launch_reset_copy),
+    .scan_en           (scan_en),
+    .xm_next_valid     (xm_next_valid),
+    .xm_next_dest      (xm_next_dest),
+    .xm_code           (xm_out_code),
+    .xp_next_valid     (xp_next_valid),
+    .xp_next_dest      (xp_next_dest),
+    .xp_code           (xp_out_code),
+    .ym_next_valid     (ym_next_valid),
+    .ym_next_dest      (ym_next_dest),
+    .ym_code           (ym_out_code),
+    .yp_next_valid     (yp_next_valid),
+    .yp_next_dest      (yp_next_dest),
+    .yp_code           (yp_out_code),
+    .inject_next_valid (inject_taken),
+    .inject_next_port  (inject_taken_port),
+    .inject_code       (inject_code),
+    .xp_out_valid      (xp_in_valid),
+    .xp_out_code       (xp_in_code),
+    .xm_out_valid      (xm_in_valid),
+    .xm_out_code       (xm_in_code),
+    .yp_out_valid      (yp_in_valid),
+    .yp_out_code       (yp_in_code),
+    .ym_out_valid      (ym_in_valid),
+    .ym_out_code       (ym_in_code),
+    .eject_valid       (eject_in_valid),
+    .eject_code        (eject_in_code),
+    .conflicts         (conflicts)
   );
 
   // eject
