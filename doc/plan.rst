@@ -309,6 +309,10 @@ Both ways of a slot therefore always leave for different outputs, and no
 output of one partition ever gets two flits in one cycle.
 
 Each way stores the 1,235-bit codeword in twenty 64x64 macros (1,280 bits).
+A flit with w = 0 is written at edge 6 and read at edge 7, so the register
+file must return at one edge the word written at the edge before. A legal
+wait never writes and reads one slot at the same edge, so no bypass is
+needed.
 Bits 1279:1235 are written as zero and never read. The write mask is tied
 on. The wait field holds w, in the range 0 to 61.
 
