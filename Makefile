@@ -4,6 +4,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 -include model/model.mk
 
+.DEFAULT_GOAL := all
+
 BUILD := build
 
 .PHONY: FORCE
@@ -35,6 +37,7 @@ HOP_PORT_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 hop_port_setting = $(shell $(HOP_PORT_FLOW) -s print-$(1) | sed 's/^$(1): //')
 
 .PHONY: synth-hop_port floorplan-hop_port place-hop_port check-cuts-hop_port
+.PHONY: cts-hop_port route-hop_port gds-hop_port views-hop_port
 
 synth-hop_port: $(HOP_PORT)/synth.v
 floorplan-hop_port: $(HOP_PORT)/floorplan.def $(HOP_PORT)/floorplan.png $(HOP_PORT)/reports/floorplan_cuts.txt
@@ -81,6 +84,71 @@ $(HOP_PORT)/place.odb: $(HOP_PORT)/floorplan.odb $(HOP_PORT)/place.stamp
 
 $(HOP_PORT)/global_place.odb: $(HOP_PORT)/place.odb
 
+cts-hop_port: place-hop_port $(HOP_PORT)/cts.def $(HOP_PORT)/cts.png $(HOP_PORT)/reports/cts.txt
+
+$(HOP_PORT)/cts.stamp: FORCE
+	$(call write_stamp,$(HOP_PORT_CONFIG) flow/hop_port/pre_clock.tcl flow/hop_port/clock.tcl flow/lib/*.tcl tools/tools.mk)
+
+$(HOP_PORT)/cts.odb: $(HOP_PORT)/place.odb $(HOP_PORT)/cts.stamp
+	/usr/bin/time -f 'clock tree: %e s, %M kB' $(HOP_PORT_FLOW) do-cts
+	cp $(HOP_PORT_RESULTS)/4_cts.odb $@
+
+route-hop_port: cts-hop_port $(HOP_PORT)/global_route.def $(HOP_PORT)/route.def $(HOP_PORT)/route.png \
+  $(HOP_PORT)/reports/global_route.txt $(HOP_PORT)/reports/route.txt
+
+$(HOP_PORT)/route.stamp: FORCE
+	$(call write_stamp,$(HOP_PORT_CONFIG) flow/lib/*.tcl tools/tools.mk)
+
+# the router ends in an error where edges are short of tracks; what exceeds
+# only the capacity that it keeps back for detailed routing is reported
+$(HOP_PORT)/global_route.odb: $(HOP_PORT)/cts.odb $(HOP_PORT)/route.stamp
+	/usr/bin/time -f 'global route: %e s, %M kB' $(HOP_PORT_FLOW) do-5_1_grt
+	cp $(HOP_PORT_RESULTS)/5_1_grt.odb $@
+
+# detailed routing starts only from global routes with no edge short of
+# tracks and with setup nearly met on them
+HOP_PORT_ROUTE_SLACK ?= -20
+HOP_PORT_GRT_LOG := $(HOP_PORT)/orfs/logs/asap7/hop_port/base/5_1_grt.log
+$(HOP_PORT)/route.odb: $(HOP_PORT)/global_route.odb $(HOP_PORT)/reports/global_route.txt
+	awk '/GRT-9010/ {last = $$0} /GRT-0014/ {routed = 1} \
+	  END {if (!routed || (last != "" && last !~ /all have free tracks/)) {print "route: overflow on the global routes: " last; exit 1}}' \
+	  $(HOP_PORT_GRT_LOG)
+	awk -v least=$(HOP_PORT_ROUTE_SLACK) '/^worst slack max/ {slack = $$4} \
+	  END {if (slack == "" || slack + 0 < least) {print "route: setup slack " (slack == "" ? "not found" : slack) \
+	  " ps on the global routes, under " least; exit 1}}' $(HOP_PORT)/reports/global_route.txt
+	/usr/bin/time -f 'detailed route: %e s, %M kB' $(HOP_PORT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(HOP_PORT_RESULTS)/5_route.odb $@
+
+gds-hop_port: route-hop_port $(HOP_PORT)/final.gds $(HOP_PORT)/final.def $(HOP_PORT)/final.png $(HOP_PORT)/reports/final.txt
+
+# extraction, the netlist and the DEF for sign-off, without the routing
+# obstructions
+$(HOP_PORT)/final.odb: $(HOP_PORT)/route.odb
+	/usr/bin/time -f 'final: %e s, %M kB' $(HOP_PORT_FLOW) do-finish
+	cp $(HOP_PORT_RESULTS)/6_final.odb $@
+	for kind in def v sdc spef; do cp $(HOP_PORT_RESULTS)/6_final.$$kind $(HOP_PORT)/final.$$kind; done
+
+$(HOP_PORT)/final.def: $(HOP_PORT)/final.odb ;
+
+$(HOP_PORT)/final.gds: $(HOP_PORT)/final.odb
+	/usr/bin/time -f 'stream: %e s, %M kB' $(HOP_PORT_FLOW) do-gds
+	cp $(HOP_PORT_RESULTS)/6_final.gds $@
+
+# views for the top, each corner in a session of its own, from constraints
+# without the driving cells, which the timing model would count into every arc
+HOP_PORT_VIEWS := $(HOP_PORT)/views
+views-hop_port: $(HOP_PORT_VIEWS)/hop_port.lef $(foreach corner,slow typical fast,$(HOP_PORT_VIEWS)/hop_port_$(corner).lib)
+
+$(HOP_PORT_VIEWS)/hop_port.sdc: $(HOP_PORT_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(HOP_PORT_VIEWS)/hop_port_%.lib: $(HOP_PORT)/final.odb $(HOP_PORT_VIEWS)/hop_port.sdc flow/hop_port/views.tcl
+	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/hop_port/views.tcl) RUN_LOG_NAME_STEM=views_$* \
+	  CORNERS=$* VIEW_SDC=$(abspath $(HOP_PORT_VIEWS)/hop_port.sdc) VIEW_DIR=$(abspath $(@D)) > $(@:.lib=.log) 2>&1
+
+$(HOP_PORT_VIEWS)/hop_port.lef: $(HOP_PORT_VIEWS)/hop_port_slow.lib ;
+
 # reports of a stage: area, cells, slack, and at global placement the
 # congestion of a global route
 $(HOP_PORT)/reports/global_place.txt: $(HOP_PORT)/place.odb
@@ -93,6 +161,26 @@ $(HOP_PORT)/reports/place.txt: $(HOP_PORT)/place.odb
 	@mkdir -p $(@D)
 	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_place \
 	  STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc > $@ 2>&1
+
+$(HOP_PORT)/reports/cts.txt: $(HOP_PORT)/cts.odb
+	@mkdir -p $(@D)
+	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_cts \
+	  STAGE_ODB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_CLOCKED=1 > $@ 2>&1
+
+$(HOP_PORT)/reports/global_route.txt: $(HOP_PORT)/global_route.odb
+	@mkdir -p $(@D)
+	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_global_route \
+	  STAGE_ODB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc STAGE_CLOCKED=1 STAGE_PARASITICS=global_routing > $@ 2>&1
+
+$(HOP_PORT)/reports/route.txt: $(HOP_PORT)/route.odb
+	@mkdir -p $(@D)
+	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_route \
+	  STAGE_ODB=5_route.odb STAGE_SDC=5_route.sdc STAGE_CLOCKED=1 STAGE_PARASITICS=extraction > $@ 2>&1
+
+$(HOP_PORT)/reports/final.txt: $(HOP_PORT)/final.odb
+	@mkdir -p $(@D)
+	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_final \
+	  STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc STAGE_CLOCKED=1 STAGE_PARASITICS=extraction > $@ 2>&1
 
 # east-west tracks at every vertical cut, against the wires that cross it
 $(HOP_PORT)/reports/%_cuts.txt: $(HOP_PORT)/%.odb flow/hop_port/cuts.tcl
@@ -112,3 +200,12 @@ $(HOP_PORT)/%.png: $(HOP_PORT)/%.def flow/lib/picture.tcl
 # layouts as DEF, which signoff and OpenROAD read
 $(HOP_PORT)/%.def: $(HOP_PORT)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR) $(FLOW_HOME)/scripts/write_def.tcl > $(@:.def=.def.log) 2>&1
+
+# the top, equivalence, own checks and continuous integration
+include flow/hop_retimer/hop_retimer.mk
+include tools/equiv.mk
+include checks/checks.mk
+include ci.mk
+
+.PHONY: all
+all: route-hop_port place-hop_retimer

@@ -24,7 +24,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # the platform sets its own list after this file, so the override keeps ours
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* ICGx*DC_*
 export DONT_USE_CELLS
 
 # floorplan
@@ -49,6 +49,20 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_DIR)/stitch.tcl
 
 # clock tree
+# trunks run on M5 and M6, whose resistance is a third of the platform's
+# clock estimate; SLVT buffers keep the latency, and with it the derates that
+# every port path pays on it, near 210 ps; skew is bounded, or the tree
+# builder spends it on slack and port registers drift from the mean arrival
+# that the port budgets count from
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PARTITION_DIR)/pre_clock.tcl
 export POST_CTS_TCL = $(PARTITION_DIR)/clock.tcl
+
+# timing repair
+# the macros' inputs ask 50 ps of hold, and the top's flat timing reads hold
+# inside the partition a few picoseconds worse than the partition alone
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5

@@ -2,7 +2,6 @@ source $::env(FLOW_LIB_DIR)/query.tcl
 
 lassign [die_box] die_left die_bottom die_right die_top
 set site 0.054
-set row 0.27
 
 set wheel [insts_by_index [insts_of_master fakeregfile_64x64] {g_way g_slice}]
 set table [insts_by_index [insts_of_master fakeram7_256x32] {g_table}]
@@ -13,20 +12,52 @@ lassign [master_size [dict get $table {0}]] ram_width ram_height
 # a facing pair puts the pin edges of two columns on one channel: the west
 # column is mirrored so that its pins face east
 set rx_strip 12.0
-set channel 8.0
+set channel 6.0
 set table_gap 4.0
 set back_gap 1.08
 set pair_width [expr {2 * $rf_width + $channel}]
 set table_left [snap [expr {$die_left + $rx_strip}] $site]
 set wheel_left [snap [expr {$table_left + 2 * $ram_width + $channel + $table_gap}] $site]
 
+# macro pins on M4 tracks
+# the pins of the register files and tables lie on the M4 pitch, so an
+# origin that puts one of them on a track puts them all there
+set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_tracks [lsort -integer [$m4_grid getGridY]]
+set m4_first [lindex $m4_tracks 0]
+set m4_step [expr {[lindex $m4_tracks 1] - $m4_first}]
+
+proc track_origin {inst y orient direction} {
+  global m4_first m4_step
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [$mterm getBBox]
+      break
+    }
+  }
+  set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$orient in {MX R180}} {
+    set offset [expr {[$master getHeight] - $offset}]
+  }
+  set steps [expr {double([dbu $y] + $offset - $m4_first) / $m4_step}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+  return [um [expr {int($steps) * $m4_step + $m4_first - $offset}]]
+}
+
 # banks
 # the north bank holds slices 0 to 9 and the south bank slices 10 to 19, each
 # column both ways of one slice with way 0 next to the band; south columns are
 # flipped so that the read data pins face the band as well
-set bank_height [expr {2 * $rf_height}]
-set north_bottom [snap [expr {$die_top - $bank_height}] $row]
-set south_top [expr {$die_bottom + $bank_height}]
+# the two ways of a column stand a little apart, since their M4
+# obstructions may neither overlap nor come closer than the spacing rule
+set stack_gap 0.2
+set reference [dict get $wheel {0 0}]
+set north_way1 [track_origin $reference [expr {$die_top - $rf_height}] R0 down]
+set north_bottom [track_origin $reference [expr {$north_way1 - $rf_height - $stack_gap}] R0 down]
+set south_way1 [track_origin $reference $die_bottom MX up]
+set south_way0 [track_origin $reference [expr {$south_way1 + $rf_height + $stack_gap}] MX up]
+set south_top [expr {$south_way0 + $rf_height}]
 set band_height [expr {$north_bottom - $south_top}]
 if {$band_height < 75.0} {
   error "band between the banks is $band_height um, under 75"
@@ -39,10 +70,10 @@ dict for {index inst} $wheel {
   set east [expr {$column % 2}]
   set x [expr {$wheel_left + $pair * ($pair_width + $back_gap) + $east * ($rf_width + $channel)}]
   if {$slice < 10} {
-    set y [expr {$north_bottom + $way * $rf_height}]
+    set y [expr {$way ? $north_way1 : $north_bottom}]
     set orient [expr {$east ? "R0" : "MY"}]
   } else {
-    set y [expr {$south_top - ($way + 1) * $rf_height}]
+    set y [expr {$way ? $south_way1 : $south_way0}]
     set orient [expr {$east ? "MX" : "R180"}]
   }
   place_macro -macro_name [$inst getName] -location [list [snap $x $site] $y] -orientation $orient -exact
@@ -54,11 +85,11 @@ dict for {index inst} $table {
   set east [expr {$index % 2}]
   set x [expr {$table_left + $east * ($ram_width + $channel)}]
   if {$index < 2} {
-    set y $north_bottom
     set orient [expr {$east ? "R0" : "MY"}]
+    set y [track_origin $inst $north_bottom $orient up]
   } else {
-    set y [expr {$south_top - $ram_height}]
     set orient [expr {$east ? "MX" : "R180"}]
+    set y [track_origin $inst [expr {$south_top - $ram_height}] $orient down]
   }
   place_macro -macro_name [$inst getName] -location [list [snap $x $site] $y] -orientation $orient -exact
 }

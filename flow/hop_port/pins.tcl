@@ -2,6 +2,11 @@ source $::env(FLOW_LIB_DIR)/pins.tcl
 
 lassign [die_box] die_left die_bottom die_right die_top
 
+# the router's vias beside a pin at a corner reach past the die, so the
+# pins keep a micron from the north and south edges
+set edge_top [expr {$die_top - 1.0}]
+set edge_bottom [expr {$die_bottom + 1.0}]
+
 # band between the banks
 set north_bottom $die_top
 set south_top $die_bottom
@@ -29,28 +34,27 @@ place_bus [concat [bus_bits tx_valid] [bus_bits tx_flit]] M6 left $link_low $lin
 set code_bits 1235
 set north_bits 640
 set way1_reach 16.0
-place_bus [bus_range xb_out_code 0 [expr {$north_bits - 1}]] M4 right $north_bottom $die_top
-place_bus [bus_range xb_out_code $north_bits [expr {$code_bits - 1}]] M4 right $die_bottom $south_top
+place_bus [bus_range xb_out_code 0 [expr {$north_bits - 1}]] M4 right $north_bottom $edge_top
+place_bus [bus_range xb_out_code $north_bits [expr {$code_bits - 1}]] M4 right $edge_bottom $south_top
 place_bus [bus_range xb_out_code $code_bits [expr {$code_bits + $north_bits - 1}]] M6 right \
-  [expr {$north_bottom - $way1_reach}] $die_top
+  [expr {$north_bottom - $way1_reach}] $edge_top
 place_bus [bus_range xb_out_code [expr {$code_bits + $north_bits}] [expr {2 * $code_bits - 1}]] M6 right \
-  $die_bottom [expr {$south_top + $way1_reach}]
+  $edge_bottom [expr {$south_top + $way1_reach}]
 place_bus [concat [bus_bits xb_in_valid] [bus_bits xb_in_code]] M4 right $south_top $north_bottom
 
 # control, register port, count and test pins
+# every port not placed above, in the order of their names and bits
 set control {}
-foreach base {xb_out_valid xb_out_dest ready cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata
-              sched_count link_id clk rst_n scan_en scan_in scan_out} {
-  set control [concat $control [bus_bits $base]]
-}
-place_bus $control M6 right [expr {$south_top + $way1_reach}] [expr {$north_bottom - $way1_reach}]
-
-# every port must have a place by now
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} {
-    continue
-  }
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    error "pins: port [$bterm getName] has no place"
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    regsub {\[\d+\]$} [$bterm getName] {} base
+    if {$base ni $control} {
+      lappend control $base
+    }
   }
 }
+set pins {}
+foreach base [lsort $control] {
+  set pins [concat $pins [bus_bits $base]]
+}
+place_bus $pins M6 right [expr {$south_top + $way1_reach}] [expr {$north_bottom - $way1_reach}]

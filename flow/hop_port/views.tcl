@@ -1,0 +1,18 @@
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set corner $::env(CORNERS)
+
+# the port budgets are measured on the extracted tree, and a load set after
+# the parasitics is timed wrongly until they are read again
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# the model carries the tree's latency; the source latency is the top's
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -corner $corner $::env(VIEW_DIR)/hop_port_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/hop_port.lef
+}
