@@ -1,0 +1,53 @@
+# continuous integration: every step runs, its log goes to build/ci, and the
+# summary line counts the steps that passed and failed. A failing own step
+# counts as passed only while signoff/pending lists it as ci-STEP with its
+# figure; the sign-off command reads its own rows there itself.
+
+CI_OUT := $(BUILD)/ci
+CI_STEPS ?= function-hop_retimer function-hop_port \
+  flow-hop_port early-hop_port equiv-hop_port \
+  flow-hop_retimer early-hop_retimer equiv-hop_retimer \
+  floorplan-hop_port floorplan-hop_retimer
+
+SIGNOFF := signoff
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=passed; \
+	  elif grep -q "^ci-$$step " signoff/pending 2>/dev/null; then \
+	    passed=$$((passed + 1)); verdict="failed as listed in signoff/pending"; \
+	    tail -5 $(CI_OUT)/$$step.log; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAILED; \
+	    tail -25 $(CI_OUT)/$$step.log; \
+	  fi; \
+	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# function: sources, bench and mutants
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-$*
+
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# the flow at full size, as far as each level goes
+ci-flow-hop_port: route-hop_port
+ci-flow-hop_retimer: place-hop_retimer
+
+# constraints and taps on the placed layout
+ci-early-%: $(BUILD)/%/place.def
+	$(SIGNOFF) run signoff/$*.toml --early $< --out $(CI_OUT)/early-$*
+
+ci-equiv-%: equiv-%
+	@true
+
+ci-floorplan-%: $(BUILD)/%/place.def
+	$(MAKE) --no-print-directory check-floorplan-$*

@@ -1,0 +1,56 @@
+Partition placement
+===================
+
+Runs P1 to P3 of the run table, on the partition RTL as first committed, with
+the partition's functional constraints.
+
+Outline
+-------
+
+Synthesis gave 39,968 cells, of which 12,933 are flops and 44 macros, and
+16,843 um2 with the macros (10,549 um2). The first outline of 199.8 by
+190.08 um, the plan's size, placed with four vertical cuts through the
+eastern wheel pairs at up to 73.0% of their east-west tracks, against the
+plan's bound of 70%. The cut count (flow/hop_port/cuts.tcl) printed::
+
+    cut x=163.0  tracks 5908  nets 4312  73.0%  over
+
+The vertical cut's tracks follow the height, so the outline was raised to
+199.8 by 199.8 um. The worst placed cut is then 67.4% (4,360 nets over 6,468
+tracks at x = 163). Fencing the launch, land and link registers into the edge
+strips was tried and undone: the placer treated the regions as exclusive,
+pushed the port buffers out, and the worst cut rose to 168%.
+
+Placement and global route
+--------------------------
+
+With ideal clocks the placed partition has a WNS of −31.5 ps and a TNS of
+−112 ps, within the 5% of the period asked of placement. The worst paths end
+at the output ports (xb_out_code, tx_flit) and in the egress correction. The
+global route of the placed cells leaves 3,293 gcell edges over the derated
+capacity, none over the raw capacity, at x = 161 to 168 where the banks meet
+the inner strip.
+
+After the first clock tree the global-route timing reads −82.9 ps, on the
+enables of the egress land clock gates::
+
+    u_egress.g_land[3].u_gate.u_cell/ENA (ICGx3_ASAP7_75t_SL)  795.6  878.6  -82.9 (VIOLATED)
+
+The detailed route of that database (run P4) ended with 23 router markers,
+a WNS of −58.8 ps, a TNS of −525 ps and a hold slack of −0.4 ps, after
+16 s of routing. It is the first routed partition and has not been read
+further here.
+
+Utilization
+-----------
+
+Cells and macros fill 48.2% of the core after placement and 51% after the
+clock tree, against the specification's 62%. The outline is set by the east-
+west tracks of the wheel's cuts and by the pins, not by area, so a smaller
+outline breaks the cut bound. This target is open and listed in
+signoff/pending.
+
+Not run
+-------
+
+The partition's views, GDS, and every sign-off check but the early one.
