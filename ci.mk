@@ -11,7 +11,10 @@ CI_STEPS ?= function-hop_retimer function-hop_port \
 
 SIGNOFF := signoff
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci
+
+# the steps are pattern rules, which make never applies to a phony target, so
+# they stay off .PHONY and FORCE makes each run every time
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -33,21 +36,23 @@ ci:
 	test $$failed -eq 0
 
 # function: sources, bench and mutants
-ci-function-%:
+ci-function-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-$*
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # the flow at full size, as far as each level goes
 ci-flow-hop_port: route-hop_port
+	@true
 ci-flow-hop_retimer: place-hop_retimer
-
-# constraints and taps on the placed layout
-ci-early-%: $(BUILD)/%/place.def
-	$(SIGNOFF) run signoff/$*.toml --early $< --out $(CI_OUT)/early-$*
-
-ci-equiv-%: equiv-%
 	@true
 
-ci-floorplan-%: $(BUILD)/%/place.def
+# constraints and taps on the placed layout
+ci-early-%: $(BUILD)/%/place.def FORCE
+	$(SIGNOFF) run signoff/$*.toml --early $< --out $(CI_OUT)/early-$*
+
+ci-equiv-%: FORCE
+	$(MAKE) --no-print-directory equiv-$*
+
+ci-floorplan-%: $(BUILD)/%/place.def FORCE
 	$(MAKE) --no-print-directory check-floorplan-$*
