@@ -97,7 +97,7 @@ route-hop_port: cts-hop_port $(HOP_PORT)/global_route.def $(HOP_PORT)/route.def 
   $(HOP_PORT)/reports/global_route.txt $(HOP_PORT)/reports/route.txt
 
 $(HOP_PORT)/route.stamp: FORCE
-	$(call write_stamp,$(HOP_PORT_CONFIG) flow/lib/*.tcl tools/tools.mk)
+	$(call write_stamp,$(HOP_PORT_CONFIG) flow/hop_port/pre_route.tcl flow/lib/*.tcl tools/tools.mk)
 
 # the router ends in an error where edges are short of tracks; what exceeds
 # only the capacity that it keeps back for detailed routing is reported

@@ -65,4 +65,7 @@ export POST_CTS_TCL = $(PARTITION_DIR)/clock.tcl
 # the macros' inputs ask 50 ps of hold, and the top's flat timing reads hold
 # inside the partition a few picoseconds worse than the partition alone
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_DIR)/pre_route.tcl
