@@ -137,6 +137,7 @@ $(HOP_PORT)/final.gds: $(HOP_PORT)/final.odb
 # views for the top, each corner in a session of its own, from constraints
 # without the driving cells, which the timing model would count into every arc
 HOP_PORT_VIEWS := $(HOP_PORT)/views
+HOP_PORT_TYPICAL_LIBS = $(call hop_port_setting,TC_NLDM_LIB_FILES) $(call hop_port_setting,ADDITIONAL_LIBS)
 views-hop_port: $(HOP_PORT_VIEWS)/hop_port.lef $(foreach corner,slow typical fast,$(HOP_PORT_VIEWS)/hop_port_$(corner).lib)
 
 $(HOP_PORT_VIEWS)/hop_port.sdc: $(HOP_PORT_SDC)
@@ -145,7 +146,8 @@ $(HOP_PORT_VIEWS)/hop_port.sdc: $(HOP_PORT_SDC)
 
 $(HOP_PORT_VIEWS)/hop_port_%.lib: $(HOP_PORT)/final.odb $(HOP_PORT_VIEWS)/hop_port.sdc flow/hop_port/views.tcl
 	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/hop_port/views.tcl) RUN_LOG_NAME_STEM=views_$* \
-	  CORNERS=$* VIEW_SDC=$(abspath $(HOP_PORT_VIEWS)/hop_port.sdc) VIEW_DIR=$(abspath $(@D)) > $(@:.lib=.log) 2>&1
+	  CORNERS=$* TYPICAL_LIB_FILES="$(HOP_PORT_TYPICAL_LIBS)" \
+	  VIEW_SDC=$(abspath $(HOP_PORT_VIEWS)/hop_port.sdc) VIEW_DIR=$(abspath $(@D)) > $(@:.lib=.log) 2>&1
 
 $(HOP_PORT_VIEWS)/hop_port.lef: $(HOP_PORT_VIEWS)/hop_port_slow.lib ;
 

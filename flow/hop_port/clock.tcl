@@ -11,11 +11,10 @@ repair_timing_helper -setup
 
 # input ports leave about 100 ps at the slow corner for the hold delay that
 # the fast corner asks, so hold buffers are not taken from RVT, whose delay
-# grows most from fast to slow. Where both checks cannot be met hold wins,
-# since a miss there fails at every clock, and setup is recovered after it.
+# grows most from fast to slow
 set slow_buffers [get_lib_cells */BUF*_ASAP7_75t_R]
 set_dont_use $slow_buffers
-repair_timing_helper -hold -allow_setup_violations
+repair_timing_helper -hold
 unset_dont_use $slow_buffers
 repair_timing_helper -setup
 
