@@ -18,5 +18,12 @@ repair_timing_helper -hold
 unset_dont_use $slow_buffers
 repair_timing_helper -setup
 
+# the functional constraints hold scan_en constant, so repair passes its
+# tree by, but its slew is held to the limit in every mode
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 check_placement -verbose
