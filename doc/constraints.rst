@@ -148,7 +148,7 @@ capacitance:
      - 480 (250 outside, 230 wire)
      - 209
      - 480
-   * - ``xb_in_valid``, ``xb_in_code``
+   * - ``xb_in_next_valid``, ``xb_in_code``
      - in
      - 549
      - 140

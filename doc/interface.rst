@@ -142,7 +142,8 @@ the partitions, behind a port buffer at the top).
      - out
      - 40
      - 
-     - chain outputs, in the same order
+     - chain outputs, in the same order. The partitions' chains (31:0) read
+       0 while ``scan_en`` is low, and their inputs are ignored then.
 
 After ``rst_n`` falls, ``eject_valid`` is low from the third ``clk`` edge and
 ``tx_valid`` from the fourth, because each partition takes a registered copy
@@ -354,6 +355,11 @@ Where requests meet
        else it is dropped as slot full.
    * - Register access during a core reset
      - No acknowledge until the block is ready. The access is then performed.
+   * - A new request after a core reset has cut an acknowledged access
+     - The cut access is repeated once the block is ready, with a second
+       ``reg_ack`` only if ``reg_req`` is still high. The new request waits
+       for that repeat and is then performed and acknowledged with its own
+       ``reg_rdata``.
    * - Register access during a management reset
      - ``reg_ack`` stays low. An access that was open at the reset may or may
        not take effect.
@@ -406,9 +412,14 @@ The partition ``hop_port`` is placed four times. Its ports are all on
      - out
      - 2470
      - codeword, 1,235 bits a way (way w in bits 1235w+1234:1235w)
-   * - ``xb_in_valid``, ``xb_in_code``
+   * - ``xb_in_next_valid``
      - in
-     - 1, 1235
+     - 1
+     - valid of the codeword from the crossbar, one cycle ahead of
+       ``xb_in_code``
+   * - ``xb_in_code``
+     - in
+     - 1235
      - codeword from the crossbar to the egress
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in

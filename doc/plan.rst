@@ -518,8 +518,9 @@ A core reset alone, while ``mgmt_clk`` keeps running:
 - If ``reg_ack`` was already high, it falls about three ``mgmt_clk`` cycles
   after the reset starts. A master that keeps ``reg_req`` high then gets the
   access repeated and acknowledged again after the block is ready. A master
-  that drops ``reg_req`` during the reset may or may not see the access
-  repeated, and gets no second ``reg_ack``.
+  that drops ``reg_req`` during the reset gets the access repeated without a
+  second ``reg_ack``. A new request waits until that repeat has been
+  performed, and is then performed and acknowledged with its own data.
 
 Management reset
 ~~~~~~~~~~~~~~~~
@@ -550,6 +551,10 @@ chains are stitched after placement.
 
 Wide pipeline registers are clock gated through a clock gate wrapper with a
 test enable, driven by ``scan_en``, so that every gate is open in shift.
+A clock gate enable always comes from a register on the gate's own side of
+the partition boundary. The crossbar therefore sends the valid of each cross
+register a cycle ahead of its codeword, and the egress registers it beside
+the land bank that it gates.
 
 Memories
 --------

@@ -2,7 +2,7 @@ module hop_egress (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
-  input  logic          in_valid,
+  input  logic          in_next_valid,
   input  logic [1234:0] in_code,
   output logic          out_valid,
   output logic [1087:0] out_flit,
@@ -19,14 +19,19 @@ module hop_egress (
   localparam int OUT_SLICE = 1088 / OUT_GATES;
 
   // land
+  // the valid comes a cycle ahead of the codeword, so that the land bank's
+  // clock gate is enabled from a register on this side of the boundary
+  logic          land_enable;
   logic          land_valid;
   logic [1234:0] land_code;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      land_enable <= 1'b0;
       land_valid <= 1'b0;
     end else begin
-      land_valid <= in_valid;
+      land_enable <= in_next_valid;
+      land_valid <= land_enable;
     end
   end
 
@@ -38,7 +43,7 @@ module hop_egress (
 
     hop_clock_gate u_gate (
       .clk         (clk),
-      .enable      (in_valid),
+      .enable      (land_enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -122,9 +127,12 @@ module hop_egress (
   assign slack = slack_sum[16] ? 16'hffff : slack_sum[15:0];
 
   // out
+  // the flit bank holds at the edge that takes the reset, as out_valid falls
   logic [1087:0] out_next;
+  logic          out_load;
 
   assign out_next = {correct_flit[1087:58], slack, correct_flit[41:0]};
+  assign out_load = send && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,7 +154,7 @@ module hop_egress (
 
     hop_clock_gate u_gate (
       .clk         (clk),
-      .enable      (send),
+      .enable      (out_load),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

@@ -26,16 +26,16 @@ module hop_crossbar (
   input  logic [1:0]     inject_next_port,
   input  logic [1234:0]  inject_code,
 
-  // cross registers, one an output code
-  output logic           xp_out_valid,
+  // cross registers, one an output code, each with the valid of its next load
+  output logic           xp_out_next_valid,
   output logic [1234:0]  xp_out_code,
-  output logic           xm_out_valid,
+  output logic           xm_out_next_valid,
   output logic [1234:0]  xm_out_code,
-  output logic           yp_out_valid,
+  output logic           yp_out_next_valid,
   output logic [1234:0]  yp_out_code,
-  output logic           ym_out_valid,
+  output logic           ym_out_next_valid,
   output logic [1234:0]  ym_out_code,
-  output logic           eject_valid,
+  output logic           eject_next_valid,
   output logic [1234:0]  eject_code,
 
   // losers of each output, 3 bits an output code
@@ -77,7 +77,7 @@ module hop_crossbar (
     .scan_en      (scan_en),
     .next_request ({inject_target[0], target[1][0], target[0][0]}),
     .source_code  ({inject_code, xm_code}),
-    .out_valid    (xp_out_valid),
+    .out_next_valid (xp_out_next_valid),
     .out_code     (xp_out_code),
     .conflicts    (conflicts[2:0])
   );
@@ -93,7 +93,7 @@ module hop_crossbar (
     .scan_en      (scan_en),
     .next_request ({inject_target[1], target[3][1], target[2][1]}),
     .source_code  ({inject_code, xp_code}),
-    .out_valid    (xm_out_valid),
+    .out_next_valid (xm_out_next_valid),
     .out_code     (xm_out_code),
     .conflicts    (conflicts[5:3])
   );
@@ -109,7 +109,7 @@ module hop_crossbar (
     .scan_en      (scan_en),
     .next_request ({inject_target[2], target[5][2], target[4][2], target[3][2], target[2][2], target[1][2], target[0][2]}),
     .source_code  ({inject_code, ym_code, xp_code, xm_code}),
-    .out_valid    (yp_out_valid),
+    .out_next_valid (yp_out_next_valid),
     .out_code     (yp_out_code),
     .conflicts    (conflicts[8:6])
   );
@@ -125,7 +125,7 @@ module hop_crossbar (
     .scan_en      (scan_en),
     .next_request ({inject_target[3], target[7][3], target[6][3], target[3][3], target[2][3], target[1][3], target[0][3]}),
     .source_code  ({inject_code, yp_code, xp_code, xm_code}),
-    .out_valid    (ym_out_valid),
+    .out_next_valid (ym_out_next_valid),
     .out_code     (ym_out_code),
     .conflicts    (conflicts[11:9])
   );
@@ -141,7 +141,7 @@ module hop_crossbar (
     .scan_en      (scan_en),
     .next_request ({target[7][4], target[6][4], target[5][4], target[4][4], target[3][4], target[2][4], target[1][4], target[0][4]}),
     .source_code  ({yp_code, ym_code, xp_code, xm_code}),
-    .out_valid    (eject_valid),
+    .out_next_valid (eject_next_valid),
     .out_code     (eject_code),
     .conflicts    (conflicts[14:12])
   );

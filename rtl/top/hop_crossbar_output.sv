@@ -9,7 +9,7 @@ module hop_crossbar_output #(
   input  logic                          scan_en,
   input  logic [SOURCES-1:0]            next_request,
   input  logic [SOURCES*CODE_WIDTH-1:0] source_code,
-  output logic                          out_valid,
+  output logic                          out_next_valid,
   output logic [CODE_WIDTH-1:0]         out_code,
   output logic [2:0]                    conflicts
 );
@@ -73,17 +73,12 @@ module hop_crossbar_output #(
   end
 
   // cross register
+  // its valid leaves a cycle ahead, so that the receiving bank's clock gate
+  // is enabled from a register on the far side
   logic taken;
 
   assign taken = |grant[0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= taken;
-    end
-  end
+  assign out_next_valid = taken;
 
   hop_gated_register #(
     .WIDTH (CODE_WIDTH)

@@ -30,15 +30,18 @@ module hop_register_mgmt (
   // handshake
   // a new request waits until the core side has dropped the previous acknowledge
   // an acknowledge that falls while reg_ack is high comes from a core reset,
-  // and the request is held for its repeat, which closes without reg_ack if
-  // the master has dropped reg_req by then
+  // and the request is held for its repeat
+  // a request that reg_req leaves before its reg_ack is abandoned: its repeat
+  // still runs on the core side and closes without reg_ack, and a new request
+  // waits for that, so that it never takes an answer that is not its own
   logic request_taken;
   logic answer_taken;
   logic request_closed;
+  logic abandoned;
 
   assign request_taken = reg_req && !request_level && !reg_ack && !acknowledge_seen;
-  assign request_closed = request_level && acknowledge_seen && !reg_req;
-  assign answer_taken = request_level && !reg_ack && acknowledge_seen && reg_req;
+  assign request_closed = request_level && acknowledge_seen && (!reg_req || abandoned);
+  assign answer_taken = request_level && !reg_ack && acknowledge_seen && reg_req && !abandoned;
 
   always_ff @(posedge mgmt_clk) begin
     if (!rst_n) begin
@@ -53,6 +56,16 @@ module hop_register_mgmt (
       reg_ack <= 1'b1;
     end else if (reg_ack && !acknowledge_seen) begin
       reg_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge mgmt_clk) begin
+    if (!rst_n) begin
+      abandoned <= 1'b0;
+    end else if (request_closed) begin
+      abandoned <= 1'b0;
+    end else if (request_level && !reg_ack && !reg_req) begin
+      abandoned <= 1'b1;
     end
   end
 

@@ -63,6 +63,15 @@ module hop_retimer (
     .rst_n_out (mgmt_sync_rst_n)
   );
 
+  // partition chains
+  // their ends are held low while scan_en is low, so that no functional path
+  // runs between the partitions and the scan pins across the die
+  logic [31:0] port_scan_in;
+  logic [31:0] port_scan_out;
+
+  assign port_scan_in = scan_in[31:0] & {32{scan_en}};
+  assign scan_out[31:0] = port_scan_out & {32{scan_en}};
+
   // one copy a partition (0 xm, 1 xp, 2 ym, 3 yp)
   // no bypass here: in test mode the copy is a scan flop behind the bypassed
   // synchronizer, and a second bypass gave the raw reset a path to the partitions
@@ -105,13 +114,13 @@ module hop_retimer (
   logic [5:0]    yp_next_dest;
   logic [2469:0] yp_out_code;
 
-  logic          xm_in_valid;
+  logic          xm_in_next_valid;
   logic [1234:0] xm_in_code;
-  logic          xp_in_valid;
+  logic          xp_in_next_valid;
   logic [1234:0] xp_in_code;
-  logic          ym_in_valid;
+  logic          ym_in_next_valid;
   logic [1234:0] ym_in_code;
-  logic          yp_in_valid;
+  logic          yp_in_next_valid;
   logic [1234:0] yp_in_code;
 
   logic [3:0]    cfg_req;
@@ -134,7 +143,7 @@ module hop_retimer (
     .xb_out_next_valid (xm_next_valid),
     .xb_out_next_dest  (xm_next_dest),
     .xb_out_code       (xm_out_code),
-    .xb_in_valid       (xm_in_valid),
+    .xb_in_next_valid  (xm_in_next_valid),
     .xb_in_code        (xm_in_code),
     .cfg_req           (cfg_req[1]),
     .cfg_write         (cfg_write[1]),
@@ -144,8 +153,8 @@ module hop_retimer (
     .cfg_rdata         (cfg_rdata[63:32]),
     .ready             (port_ready[0]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[7:0]),
-    .scan_out          (scan_out[7:0])
+    .scan_in           (port_scan_in[7:0]),
+    .scan_out          (port_scan_out[7:0])
   );
 
   hop_port u_port_xp (
@@ -160,7 +169,7 @@ module hop_retimer (
     .xb_out_next_valid (xp_next_valid),
     .xb_out_next_dest  (xp_next_dest),
     .xb_out_code       (xp_out_code),
-    .xb_in_valid       (xp_in_valid),
+    .xb_in_next_valid  (xp_in_next_valid),
     .xb_in_code        (xp_in_code),
     .cfg_req           (cfg_req[0]),
     .cfg_write         (cfg_write[0]),
@@ -170,8 +179,8 @@ module hop_retimer (
     .cfg_rdata         (cfg_rdata[31:0]),
     .ready             (port_ready[1]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[15:8]),
-    .scan_out          (scan_out[15:8])
+    .scan_in           (port_scan_in[15:8]),
+    .scan_out          (port_scan_out[15:8])
   );
 
   hop_port u_port_ym (
@@ -186,7 +195,7 @@ module hop_retimer (
     .xb_out_next_valid (ym_next_valid),
     .xb_out_next_dest  (ym_next_dest),
     .xb_out_code       (ym_out_code),
-    .xb_in_valid       (ym_in_valid),
+    .xb_in_next_valid  (ym_in_next_valid),
     .xb_in_code        (ym_in_code),
     .cfg_req           (cfg_req[3]),
     .cfg_write         (cfg_write[3]),
@@ -196,8 +205,8 @@ module hop_retimer (
     .cfg_rdata         (cfg_rdata[127:96]),
     .ready             (port_ready[2]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[23:16]),
-    .scan_out          (scan_out[23:16])
+    .scan_in           (port_scan_in[23:16]),
+    .scan_out          (port_scan_out[23:16])
   );
 
   hop_port u_port_yp (
@@ -212,7 +221,7 @@ module hop_retimer (
     .xb_out_next_valid (yp_next_valid),
     .xb_out_next_dest  (yp_next_dest),
     .xb_out_code       (yp_out_code),
-    .xb_in_valid       (yp_in_valid),
+    .xb_in_next_valid  (yp_in_next_valid),
     .xb_in_code        (yp_in_code),
     .cfg_req           (cfg_req[2]),
     .cfg_write         (cfg_write[2]),
@@ -222,8 +231,8 @@ module hop_retimer (
     .cfg_rdata         (cfg_rdata[95:64]),
     .ready             (port_ready[3]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[31:24]),
-    .scan_out          (scan_out[31:24])
+    .scan_in           (port_scan_in[31:24]),
+    .scan_out          (port_scan_out[31:24])
   );
 
   // the top's own chains are stitched after placement
@@ -248,7 +257,7 @@ module hop_retimer (
   );
 
   // crossbar
-  logic          eject_in_valid;
+  logic          eject_in_next_valid;
   logic [1234:0] eject_in_code;
   logic [14:0]   conflicts;
 
@@ -272,15 +281,15 @@ module hop_retimer (
     .inject_next_valid (inject_taken),
     .inject_next_port  (inject_taken_port),
     .inject_code       (inject_code),
-    .xp_out_valid      (xp_in_valid),
+    .xp_out_next_valid (xp_in_next_valid),
     .xp_out_code       (xp_in_code),
-    .xm_out_valid      (xm_in_valid),
+    .xm_out_next_valid (xm_in_next_valid),
     .xm_out_code       (xm_in_code),
-    .yp_out_valid      (yp_in_valid),
+    .yp_out_next_valid (yp_in_next_valid),
     .yp_out_code       (yp_in_code),
-    .ym_out_valid      (ym_in_valid),
+    .ym_out_next_valid (ym_in_next_valid),
     .ym_out_code       (ym_in_code),
-    .eject_valid       (eject_in_valid),
+    .eject_next_valid  (eject_in_next_valid),
     .eject_code        (eject_in_code),
     .conflicts         (conflicts)
   );
@@ -296,7 +305,7 @@ module hop_retimer (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .in_valid      (eject_in_valid),
+    .in_next_valid (eject_in_next_valid),
     .in_code       (eject_in_code),
     .eject_valid   (eject_valid),
     .eject_flit    (eject_flit),
