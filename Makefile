@@ -2,6 +2,7 @@ export NUM_CORES := 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include flow/stages.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := all
@@ -84,55 +85,7 @@ $(HOP_PORT)/place.odb: $(HOP_PORT)/floorplan.odb $(HOP_PORT)/place.stamp
 
 $(HOP_PORT)/global_place.odb: $(HOP_PORT)/place.odb
 
-cts-hop_port: place-hop_port $(HOP_PORT)/cts.def $(HOP_PORT)/cts.png $(HOP_PORT)/reports/cts.txt
-
-$(HOP_PORT)/cts.stamp: FORCE
-	$(call write_stamp,$(HOP_PORT_CONFIG) flow/hop_port/pre_clock.tcl flow/hop_port/clock.tcl flow/lib/*.tcl tools/tools.mk)
-
-$(HOP_PORT)/cts.odb: $(HOP_PORT)/place.odb $(HOP_PORT)/cts.stamp
-	/usr/bin/time -f 'clock tree: %e s, %M kB' $(HOP_PORT_FLOW) do-cts
-	cp $(HOP_PORT_RESULTS)/4_cts.odb $@
-
-route-hop_port: cts-hop_port $(HOP_PORT)/global_route.def $(HOP_PORT)/route.def $(HOP_PORT)/route.png \
-  $(HOP_PORT)/reports/global_route.txt $(HOP_PORT)/reports/route.txt
-
-$(HOP_PORT)/route.stamp: FORCE
-	$(call write_stamp,$(HOP_PORT_CONFIG) flow/hop_port/pre_route.tcl flow/lib/*.tcl tools/tools.mk)
-
-# the router ends in an error where edges are short of tracks; what exceeds
-# only the capacity that it keeps back for detailed routing is reported
-$(HOP_PORT)/global_route.odb: $(HOP_PORT)/cts.odb $(HOP_PORT)/route.stamp
-	/usr/bin/time -f 'global route: %e s, %M kB' $(HOP_PORT_FLOW) do-5_1_grt
-	cp $(HOP_PORT_RESULTS)/5_1_grt.odb $@
-
-# detailed routing starts only from global routes with no edge short of
-# tracks and with setup nearly met on them
-HOP_PORT_ROUTE_SLACK ?= -20
-HOP_PORT_GRT_LOG := $(HOP_PORT)/orfs/logs/asap7/hop_port/base/5_1_grt.log
-$(HOP_PORT)/route.odb: $(HOP_PORT)/global_route.odb $(HOP_PORT)/reports/global_route.txt
-	awk '/GRT-9010/ {last = $$0} /GRT-0014/ {routed = 1} \
-	  END {if (!routed || (last != "" && last !~ /all have free tracks/)) {print "route: overflow on the global routes: " last; exit 1}}' \
-	  $(HOP_PORT_GRT_LOG)
-	awk -v least=$(HOP_PORT_ROUTE_SLACK) '/^worst slack max/ {slack = $$4} \
-	  END {if (slack == "" || slack + 0 < least) {print "route: setup slack " (slack == "" ? "not found" : slack) \
-	  " ps on the global routes, under " least; exit 1}}' $(HOP_PORT)/reports/global_route.txt
-	/usr/bin/time -f 'detailed route: %e s, %M kB' $(HOP_PORT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(HOP_PORT_RESULTS)/5_route.odb $@
-
-gds-hop_port: route-hop_port $(HOP_PORT)/final.gds $(HOP_PORT)/final.def $(HOP_PORT)/final.png $(HOP_PORT)/reports/final.txt
-
-# extraction, the netlist and the DEF for sign-off, without the routing
-# obstructions
-$(HOP_PORT)/final.odb: $(HOP_PORT)/route.odb
-	/usr/bin/time -f 'final: %e s, %M kB' $(HOP_PORT_FLOW) do-finish
-	cp $(HOP_PORT_RESULTS)/6_final.odb $@
-	for kind in def v sdc spef; do cp $(HOP_PORT_RESULTS)/6_final.$$kind $(HOP_PORT)/final.$$kind; done
-
-$(HOP_PORT)/final.def: $(HOP_PORT)/final.odb ;
-
-$(HOP_PORT)/final.gds: $(HOP_PORT)/final.odb
-	/usr/bin/time -f 'stream: %e s, %M kB' $(HOP_PORT_FLOW) do-gds
-	cp $(HOP_PORT_RESULTS)/6_final.gds $@
+$(eval $(call late_stages,hop_port,HOP_PORT))
 
 # views for the top, each corner in a session of its own, from constraints
 # without the driving cells, which the timing model would count into every arc
@@ -151,39 +104,6 @@ $(HOP_PORT_VIEWS)/hop_port_%.lib: $(HOP_PORT)/final.odb $(HOP_PORT_VIEWS)/hop_po
 
 $(HOP_PORT_VIEWS)/hop_port.lef: $(HOP_PORT_VIEWS)/hop_port_slow.lib ;
 
-# reports of a stage: area, cells, slack, and at global placement the
-# congestion of a global route
-$(HOP_PORT)/reports/global_place.txt: $(HOP_PORT)/place.odb
-	@mkdir -p $(@D)
-	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_global_place \
-	  STAGE_ODB=3_3_place_gp.odb STAGE_SDC=2_floorplan.sdc STAGE_ROUTE=1 \
-	  STAGE_ROUTE_REPORT=global_place_congestion.rpt > $@ 2>&1
-
-$(HOP_PORT)/reports/place.txt: $(HOP_PORT)/place.odb
-	@mkdir -p $(@D)
-	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_place \
-	  STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc > $@ 2>&1
-
-$(HOP_PORT)/reports/cts.txt: $(HOP_PORT)/cts.odb
-	@mkdir -p $(@D)
-	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_cts \
-	  STAGE_ODB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_CLOCKED=1 > $@ 2>&1
-
-$(HOP_PORT)/reports/global_route.txt: $(HOP_PORT)/global_route.odb
-	@mkdir -p $(@D)
-	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_global_route \
-	  STAGE_ODB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc STAGE_CLOCKED=1 STAGE_PARASITICS=global_routing > $@ 2>&1
-
-$(HOP_PORT)/reports/route.txt: $(HOP_PORT)/route.odb
-	@mkdir -p $(@D)
-	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_route \
-	  STAGE_ODB=5_route.odb STAGE_SDC=5_route.sdc STAGE_CLOCKED=1 STAGE_PARASITICS=extraction > $@ 2>&1
-
-$(HOP_PORT)/reports/final.txt: $(HOP_PORT)/final.odb
-	@mkdir -p $(@D)
-	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_final \
-	  STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc STAGE_CLOCKED=1 STAGE_PARASITICS=extraction > $@ 2>&1
-
 # east-west tracks at every vertical cut, against the wires that cross it
 $(HOP_PORT)/reports/%_cuts.txt: $(HOP_PORT)/%.odb flow/hop_port/cuts.tcl
 	@mkdir -p $(@D)
@@ -193,16 +113,6 @@ $(HOP_PORT)/reports/%_cuts.txt: $(HOP_PORT)/%.odb flow/hop_port/cuts.tcl
 check-cuts-hop_port: $(HOP_PORT)/place.odb
 	CUTS_REPORT=$(HOP_PORT)/reports/check_cuts.txt FLOW_LIB_DIR=flow/lib $(PNR) -db $< flow/hop_port/cuts.tcl
 
-# pictures, which the router does not draw
-$(HOP_PORT)/%.png: $(HOP_PORT)/%.def flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) \
-	PICTURE_LEFS="$(call hop_port_setting,TECH_LEF) $(call hop_port_setting,SC_LEF) $(call hop_port_setting,ADDITIONAL_LEFS)" \
-	  openroad -no_splash flow/lib/picture.tcl > $(@:.png=.png.log) 2>&1
-
-# layouts as DEF, which signoff and OpenROAD read
-$(HOP_PORT)/%.def: $(HOP_PORT)/%.odb
-	ODB_FILE=$< DEF_FILE=$@ $(PNR) $(FLOW_HOME)/scripts/write_def.tcl > $(@:.def=.def.log) 2>&1
-
 # the top, equivalence, own checks and continuous integration
 include flow/hop_retimer/hop_retimer.mk
 include tools/equiv.mk
@@ -210,4 +120,4 @@ include checks/checks.mk
 include ci.mk
 
 .PHONY: all
-all: route-hop_port place-hop_retimer
+all: gds-hop_port views-hop_port gds-hop_retimer

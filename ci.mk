@@ -44,7 +44,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 # the flow at full size, as far as each level goes
 ci-flow-hop_port: route-hop_port
 	@true
-ci-flow-hop_retimer: place-hop_retimer
+ci-flow-hop_retimer: route-hop_retimer
 	@true
 
 # constraints and taps on the placed layout

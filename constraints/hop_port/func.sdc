@@ -41,7 +41,7 @@ set_input_delay {*}$outside -max 480 $count
 set_input_delay {*}$outside -min 0 $count
 
 # crossbar, registered on both sides, with all but 140 ps for the top
-set crossbar_in [get_ports {xb_in_valid xb_in_code*}]
+set crossbar_in [get_ports {xb_in_next_valid xb_in_code*}]
 set crossbar_out [get_ports {xb_out_next_valid* xb_out_next_dest* xb_out_code*}]
 set_input_delay {*}$outside -max 549 $crossbar_in
 set_input_delay {*}$outside -min 0 $crossbar_in

@@ -28,7 +28,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # every port on the tester clock
-set inputs [get_ports {rx_valid rx_flit* sched_count* xb_in_valid xb_in_code* cfg_req cfg_write cfg_addr* cfg_wdata* rst_n link_id* scan_in*}]
+set inputs [get_ports {rx_valid rx_flit* sched_count* xb_in_next_valid xb_in_code* cfg_req cfg_write cfg_addr* cfg_wdata* rst_n link_id* scan_in*}]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs

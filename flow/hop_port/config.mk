@@ -7,7 +7,7 @@ export FLOW_LIB_DIR := $(abspath $(PARTITION_DIR)/../lib)
 
 # constraints
 export SDC_FILE ?= $(abspath $(PARTITION_DIR)/../../constraints/hop_port/func.sdc)
-export PARTITION_SDC = $(SDC_FILE)
+export LEVEL_SDC = $(SDC_FILE)
 
 # libraries
 # LVT comes first, so it gives the flops, taps and clock buffers
@@ -58,14 +58,19 @@ export MIN_CLK_ROUTING_LAYER = M5
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(PARTITION_DIR)/pre_clock.tcl
-export POST_CTS_TCL = $(PARTITION_DIR)/clock.tcl
+export PRE_CTS_TCL = $(FLOW_LIB_DIR)/pre_clock.tcl
+export POST_CTS_TCL = $(FLOW_LIB_DIR)/post_clock.tcl
 
 # timing repair
-# the macros' inputs ask 50 ps of hold, and the top's flat timing reads hold
-# inside the partition a few picoseconds worse than the partition alone
+# the macros' inputs ask 50 ps of hold, the top's flat timing reads hold
+# inside the partition a few picoseconds worse than the partition alone, and
+# sign-off read fast-corner hold 14 ps under the flow's figure at the input
+# ports (run P5)
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 25
+# setup repair removed the buffers of some input ports, which hold repair
+# then could not mend and sign-off needs at every switching port (run P6)
+export SKIP_BUFFER_REMOVAL = 1
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_DIR)/pre_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB_DIR)/pre_route.tcl

@@ -40,7 +40,7 @@ place_bus [bus_range xb_out_code $code_bits [expr {$code_bits + $north_bits - 1}
   [expr {$north_bottom - $way1_reach}] $edge_top
 place_bus [bus_range xb_out_code [expr {$code_bits + $north_bits}] [expr {2 * $code_bits - 1}]] M6 right \
   $edge_bottom [expr {$south_top + $way1_reach}]
-place_bus [concat [bus_bits xb_in_valid] [bus_bits xb_in_code]] M4 right $south_top $north_bottom
+place_bus [concat [bus_bits xb_in_next_valid] [bus_bits xb_in_code]] M4 right $south_top $north_bottom
 
 # control, register port, count and test pins
 # every port not placed above, in the order of their names and bits

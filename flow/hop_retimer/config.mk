@@ -8,7 +8,7 @@ export FLOW_LIB_DIR := $(abspath $(TOP_DIR)/../lib)
 
 # constraints
 export SDC_FILE ?= $(abspath $(TOP_DIR)/../../constraints/hop_retimer/func.sdc)
-export TOP_SDC = $(SDC_FILE)
+export LEVEL_SDC = $(SDC_FILE)
 
 # libraries
 # LVT comes first, so it gives the flops, taps and clock buffers
@@ -66,9 +66,24 @@ export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/stitch.tcl
 
 # clock tree
+# as in the partition, trunks on M5 and M6 and SLVT buffers, with the skew
+# bounded so that the port registers stay near the mean arrival
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TOP_DIR)/pre_clock.tcl
-export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
+export PRE_CTS_TCL = $(FLOW_LIB_DIR)/pre_clock.tcl
+export POST_CTS_TCL = $(FLOW_LIB_DIR)/post_clock.tcl
+
+# timing repair
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 25
+# setup repair removed the buffers of some input ports, which hold repair
+# then could not mend and sign-off needs at every switching port (run P6)
+export SKIP_BUFFER_REMOVAL = 1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB_DIR)/pre_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl

@@ -72,19 +72,6 @@ $(HOP_RETIMER)/place.odb: $(HOP_RETIMER)/floorplan.odb $(HOP_RETIMER)/place.stam
 
 $(HOP_RETIMER)/global_place.odb: $(HOP_RETIMER)/place.odb
 
-# reports of a stage: area, cells, slack, and at global placement the
-# congestion of a global route
-$(HOP_RETIMER)/reports/global_place.txt: $(HOP_RETIMER)/place.odb
-	@mkdir -p $(@D)
-	$(HOP_RETIMER_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_global_place \
-	  STAGE_ODB=3_3_place_gp.odb STAGE_SDC=2_floorplan.sdc STAGE_ROUTE=1 \
-	  STAGE_ROUTE_REPORT=global_place_congestion.rpt > $@ 2>&1
-
-$(HOP_RETIMER)/reports/place.txt: $(HOP_RETIMER)/place.odb
-	@mkdir -p $(@D)
-	$(HOP_RETIMER_FLOW) run RUN_SCRIPT=$(abspath flow/lib/stage_report.tcl) RUN_LOG_NAME_STEM=report_place \
-	  STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc > $@ 2>&1
-
 # tracks at every cut of the middle column, against the wires that cross it
 $(HOP_RETIMER)/reports/%_cuts.txt: $(HOP_RETIMER)/%.odb flow/hop_retimer/cuts.tcl
 	@mkdir -p $(@D)
@@ -103,11 +90,4 @@ $(HOP_RETIMER)/reports/feeds.txt: $(HOP_RETIMER)/floorplan.odb flow/hop_retimer/
 feeds-hop_retimer: $(HOP_RETIMER)/reports/feeds.txt
 	@cat $<
 
-# pictures, which the router does not draw
-$(HOP_RETIMER)/%.png: $(HOP_RETIMER)/%.def flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $@) \
-	PICTURE_LEFS="$(call hop_retimer_setting,TECH_LEF) $(call hop_retimer_setting,SC_LEF) $(call hop_retimer_setting,ADDITIONAL_LEFS)" \
-	  openroad -no_splash flow/lib/picture.tcl > $(@:.png=.png.log) 2>&1
-
-$(HOP_RETIMER)/%.def: $(HOP_RETIMER)/%.odb
-	ODB_FILE=$< DEF_FILE=$@ $(PNR) $(FLOW_HOME)/scripts/write_def.tcl > $(@:.def=.def.log) 2>&1
+$(eval $(call late_stages,hop_retimer,HOP_RETIMER))

@@ -1,7 +1,7 @@
 # port budgets count from the mean arrival of the tree, which the
 # constraints find only once the tree is built
 set ::clock_tree_built 1
-read_sdc $::env(PARTITION_SDC)
+read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
