@@ -101,7 +101,8 @@ module hop_crossbar (
   // Y+: xm, xp and ym ways, inject
   hop_crossbar_output #(
     .SOURCES    (7),
-    .CODE_WIDTH (CODE_WIDTH)
+    .CODE_WIDTH (CODE_WIDTH),
+    .APART      (7'b0110000)
   ) u_output_yp (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -117,7 +118,8 @@ module hop_crossbar (
   // Y-: xm, xp and yp ways, inject
   hop_crossbar_output #(
     .SOURCES    (7),
-    .CODE_WIDTH (CODE_WIDTH)
+    .CODE_WIDTH (CODE_WIDTH),
+    .APART      (7'b0110000)
   ) u_output_ym (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -133,7 +135,8 @@ module hop_crossbar (
   // eject: every way
   hop_crossbar_output #(
     .SOURCES    (8),
-    .CODE_WIDTH (CODE_WIDTH)
+    .CODE_WIDTH (CODE_WIDTH),
+    .APART      (8'b11110000)
   ) u_output_eject (
     .clk          (clk),
     .rst_n        (rst_n),

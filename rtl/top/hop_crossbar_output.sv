@@ -1,7 +1,8 @@
 module hop_crossbar_output #(
   parameter int SOURCES = 8,
   parameter int CODE_WIDTH = 1235,
-  parameter int COPIES = 20
+  parameter int COPIES = 20,
+  parameter logic [SOURCES-1:0] APART = '0
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -53,23 +54,40 @@ module hop_crossbar_output #(
   end
 
   // and-or select
+  // the sources marked apart lie on the far side of the die, so they are
+  // merged on their own and one bus crosses the middle column, in place of
+  // every way; keep holds the two merges as they are written
   logic [CODE_WIDTH-1:0] selected;
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_slice
     localparam int LOW = copy * SLICE;
     localparam int HIGH = (LOW + SLICE < CODE_WIDTH) ? LOW + SLICE - 1 : CODE_WIDTH - 1;
 
-    logic [HIGH:LOW] slice_selected;
+    (* keep *) logic [HIGH:LOW] near_selected;
+    logic [HIGH:LOW] apart_selected;
 
     always_comb begin
-      slice_selected = '0;
+      near_selected = '0;
+      apart_selected = '0;
       for (int source = 0; source < SOURCES; source++) begin
-        slice_selected = slice_selected
-                         | ({(HIGH - LOW + 1){grant[copy][source]}} & source_code[source*CODE_WIDTH + LOW +: HIGH - LOW + 1]);
+        if (APART[source]) begin
+          apart_selected = apart_selected
+                           | ({(HIGH - LOW + 1){grant[copy][source]}} & source_code[source*CODE_WIDTH + LOW +: HIGH - LOW + 1]);
+        end else begin
+          near_selected = near_selected
+                          | ({(HIGH - LOW + 1){grant[copy][source]}} & source_code[source*CODE_WIDTH + LOW +: HIGH - LOW + 1]);
+        end
       end
     end
 
-    assign selected[HIGH:LOW] = slice_selected;
+    if (APART != '0) begin : g_apart
+      (* keep *) logic [HIGH:LOW] apart_kept;
+
+      assign apart_kept = apart_selected;
+      assign selected[HIGH:LOW] = near_selected | apart_kept;
+    end else begin : g_near
+      assign selected[HIGH:LOW] = near_selected;
+    end
   end
 
   // cross register
