@@ -150,9 +150,9 @@ capacitance:
      - 480
    * - ``xb_in_next_valid``, ``xb_in_code``
      - in
-     - 549
-     - 140
-     - 549
+     - 509
+     - 200
+     - 509
    * - ``xb_out_next_valid``, ``xb_out_next_dest``, ``xb_out_code``
      - out
      - 549
@@ -160,14 +160,14 @@ capacitance:
      - 549
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
-     - 549
-     - 140
-     - 549
+     - 509
+     - 200
+     - 509
    * - ``cfg_ack``, ``cfg_rdata``, ``ready``
      - out
-     - 549
-     - 140
-     - 549
+     - 509
+     - 200
+     - 509
    * - ``rst_n``
      - in
      - 170
@@ -197,7 +197,13 @@ The crossbar ports, the register bus and ``ready`` are registered on both
 sides of the boundary. The partition's share is a clock-to-output and a pin
 buffer, or a pin buffer and a setup, with the clock of the launch or land
 register off the mean, 140 ps in all. The launch, land and register bus
-registers must therefore line the inner edge. The top keeps 549 ps. Towards
+registers must therefore line the inner edge. The top keeps 549 ps on the
+crossbar outputs and 509 ps on every other port of this kind. The inputs
+leave the partition 200 ps because an input register must take hold buffers for the fast corner,
+and an ungated register's clock runs ahead of the mean at the slow corner,
+where the mean is set by the many gated registers (run P7). The register
+bus outputs take 200 ps as well (run P8), since on the top's side they need
+only wire and a register, not the crossbar's select. Towards
 the crossbar this covers up to about 300 um of wire to the merge point and
 the select among up to eight sources, whose decode fans out to 1,235 bits.
 Towards a partition it covers the cross register's clock-to-output and up to

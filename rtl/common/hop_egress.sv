@@ -12,7 +12,7 @@ module hop_egress (
 
   localparam int LAND_GATES = 5;
   localparam int LAND_SLICE = (1235 + LAND_GATES - 1) / LAND_GATES;
-  localparam int CORRECT_WIDTH = 1100;
+  localparam int CORRECT_WIDTH = 1130;
   localparam int CORRECT_GATES = 4;
   localparam int CORRECT_SLICE = (CORRECT_WIDTH + CORRECT_GATES - 1) / CORRECT_GATES;
   localparam int OUT_GATES = 4;
@@ -60,15 +60,15 @@ module hop_egress (
   // correct
   logic [1087:0] decoded_flit;
   logic [5:0]    decoded_wait;
-  logic [4:0]    decoded_corrected;
-  logic          decoded_uncorrectable;
+  logic [17:0]   decoded_errors;
+  logic [17:0]   decoded_uncorrectable;
 
   hop_flit_decode u_decode (
-    .code            (land_code),
-    .flit            (decoded_flit),
-    .wait_cycles     (decoded_wait),
-    .corrected_words (decoded_corrected),
-    .uncorrectable   (decoded_uncorrectable)
+    .code                (land_code),
+    .flit                (decoded_flit),
+    .wait_cycles         (decoded_wait),
+    .error_words         (decoded_errors),
+    .uncorrectable_words (decoded_uncorrectable)
   );
 
   logic                     correct_valid;
@@ -87,7 +87,7 @@ module hop_egress (
     end
   end
 
-  assign correct_next = {decoded_uncorrectable, decoded_corrected, decoded_wait, decoded_flit};
+  assign correct_next = {decoded_uncorrectable, decoded_errors, decoded_wait, decoded_flit};
 
   for (genvar gate = 0; gate < CORRECT_GATES; gate++) begin : g_correct
     localparam int LOW = gate * CORRECT_SLICE;
@@ -114,8 +114,17 @@ module hop_egress (
 
   assign correct_flit = correct_bits[1087:0];
   assign correct_wait = correct_bits[1093:1088];
-  assign correct_count = correct_bits[1098:1094];
-  assign correct_uncorrectable = correct_bits[1099];
+  assign correct_uncorrectable = |correct_bits[1129:1112];
+
+  // the count takes every word with a nonzero syndrome, which keeps the
+  // column match out of the adder tree; it equals the corrected words
+  // whenever the flit is sent
+  always_comb begin
+    correct_count = '0;
+    for (int word = 0; word < 18; word++) begin
+      correct_count = correct_count + 5'(correct_bits[1094 + word]);
+    end
+  end
 
   // add the wait to the cumulative slack
   logic        send;

@@ -2,8 +2,8 @@ module hop_flit_decode (
   input  logic [1234:0] code,
   output logic [1087:0] flit,
   output logic [5:0]    wait_cycles,
-  output logic [4:0]    corrected_words,
-  output logic          uncorrectable
+  output logic [17:0]   error_words,
+  output logic [17:0]   uncorrectable_words
 );
 
   // column of data bit data_bit: the odd-weight values of three or more,
@@ -103,16 +103,8 @@ module hop_flit_decode (
   assign word_corrected[17] = |{wait_flip, wait_check_flip};
   assign word_uncorrectable[17] = word_error[17] && !word_corrected[17];
 
-  // The count takes every word with a nonzero syndrome, which keeps the
-  // column match out of the adder tree. It equals the corrected words
-  // whenever uncorrectable is low, and the flit is dropped otherwise.
-  always_comb begin
-    corrected_words = '0;
-    for (int word = 0; word < 18; word++) begin
-      corrected_words = corrected_words + 5'(word_error[word]);
-    end
-  end
-
-  assign uncorrectable = |word_uncorrectable;
+  // the count of corrected words and the drop are formed a stage later
+  assign error_words = word_error;
+  assign uncorrectable_words = word_uncorrectable;
 
 endmodule
