@@ -118,6 +118,7 @@ include flow/hop_retimer/hop_retimer.mk
 include tools/equiv.mk
 include checks/checks.mk
 include ci.mk
+include checks/signoff.mk
 
 .PHONY: all
 all: gds-hop_port views-hop_port gds-hop_retimer

@@ -51,3 +51,178 @@ check-xstate:
 $(CHECKS)/bad/hop_register_mgmt.sv: rtl/top/hop_register_mgmt.sv
 	@mkdir -p $(@D)
 	sed -e '0,/reg_ack <= 1.b0;/{//d}' $< > $@
+
+
+# own checks of the routed levels, on the final netlist and parasitics in a
+# level's build folder; B0 names its own folders
+ROUTED := $(CHECKS)/routed
+PORT_FINAL ?= $(HOP_PORT)
+TOP_FINAL ?= $(HOP_RETIMER)
+PARTITION_COPIES := u_port_xm u_port_xp u_port_ym u_port_yp
+
+.PHONY: check-scan-hop_port check-scan-hop_retimer check-timing-hop_port check-timing-hop_retimer
+.PHONY: check-clocks-hop_port check-clocks-hop_retimer check-ir check-final-floorplan-hop_port check-final-floorplan-hop_retimer
+
+# $(1) runs into the log $(2) and sets status; a run that ends without a
+# PASS or FAIL line has failed
+define routed_check
+$(1) > $(2) 2>&1; status=$$?; \
+  grep -E '^((scan|timing|clocks|ir|floorplan)[ :]|  [a-z]|PASS |FAIL )' $(2); \
+  grep -q -E '^(PASS|FAIL) ' $(2) || { tail -3 $(2); echo "FAIL $(3): stopped before the end, see $(2)"; status=1; }
+endef
+
+# scan shift through every chain of a level, in the simulator
+# a bad input: make build/checks/routed/bad/hop_port.v, then
+# make check-scan-hop_port SCAN_NETLIST=build/checks/routed/bad/hop_port.v
+# The kit models each cell in its RVT flavour alone, so the other flavours
+# are copies under their own names.
+KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+SCAN_CELLS := $(KIT_MODELS) $(foreach vt,L SL,$(addprefix $(ROUTED)/cells/$(vt)/,$(notdir $(KIT_MODELS))))
+SCAN_MODELS = $(wildcard rtl/models/*.sv)
+SCAN_FLOP := '^ *SDF[HL]x[0-9]+_ASAP7_75t_'
+
+$(ROUTED)/cells/L/%.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(ROUTED)/cells/SL/%.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+check-scan-hop_port: SCAN_OUT = $(ROUTED)/$(notdir $(PORT_FINAL))
+check-scan-hop_port: SCAN_LEVEL = $(or $(SCAN_NETLIST),$(PORT_FINAL)/final.v)
+check-scan-hop_port: SCAN_BLOCK =
+check-scan-hop_port: SCAN_DEFINES =
+check-scan-hop_retimer: SCAN_OUT = $(ROUTED)/$(notdir $(TOP_FINAL))
+check-scan-hop_retimer: SCAN_LEVEL = $(or $(SCAN_NETLIST),$(TOP_FINAL)/final.v)
+check-scan-hop_retimer: SCAN_BLOCK = $(PORT_FINAL)/final.v
+check-scan-hop_retimer: SCAN_DEFINES = +define+SCAN_TOP +define+SCAN_CHAINS=40
+
+# the scan flops of the level and of every partition copy in it
+check-scan-hop_port check-scan-hop_retimer: check-scan-%: $(SCAN_CELLS)
+	@mkdir -p $(SCAN_OUT)
+	@for netlist in $(SCAN_LEVEL) $(SCAN_BLOCK); do \
+	  test -f $$netlist || { echo "FAIL scan $*: no netlist $$netlist"; exit 1; }; \
+	done; \
+	flops=$$(grep -c -E $(SCAN_FLOP) $(SCAN_LEVEL)); \
+	if [ -n "$(SCAN_BLOCK)" ]; then \
+	  copies=$$(grep -c -E '^ *hop_port ' $(SCAN_LEVEL)); \
+	  flops=$$((flops + copies * $$(grep -c -E $(SCAN_FLOP) $(SCAN_BLOCK)))); \
+	fi; \
+	printf '%s\n' $(SCAN_DEFINES) +flops=$$flops $(SCAN_LEVEL) $(SCAN_BLOCK) $(SCAN_MODELS) checks/scan_shift_tb.sv \
+	  > $(SCAN_OUT)/scan.f; \
+	$(call routed_check,$(call simulate,$(SCAN_OUT)/scan.f,$(SCAN_CELLS),scan_shift_tb,1),$(SCAN_OUT)/scan.log,scan $*); \
+	exit $$status
+
+# the test enable of the first clock gate tied low, so that the registers
+# behind it hold in shift mode
+$(ROUTED)/bad/hop_port.v: $(HOP_PORT)/final.v
+	@mkdir -p $(@D)
+	awk '/^ *ICGx/ && !done {gate = 1} gate && /\.SE\(/ {sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); gate = 0; done = 1} {print}' \
+	  $< > $@
+
+# flat timing of a level with the partition copies in it, at both corners
+# in each mode, and the clock arrival at its port registers in functional
+# mode
+# a bad input: make build/checks/routed/bad/func.sdc, then
+# make check-timing-hop_port TIMING_SDC=build/checks/routed/bad/func.sdc TIMING_MODES=func
+# and: make build/checks/routed/bad/late_clock.v, then
+# make check-clocks-hop_port FLAT_NETLIST=build/checks/routed/bad/late_clock.v
+# The level's own output ports are timed at setup against the early clock
+# arrival of the reference register, which read 25 ps harder than sign-off
+# at the partition's crossbar outputs; the paths between the levels are
+# register to register and agree with it.
+TIMING_MODES ?= func shift
+
+check-timing-hop_port check-clocks-hop_port: FLAT_OUT = $(ROUTED)/$(notdir $(PORT_FINAL))
+check-timing-hop_port check-clocks-hop_port: FLAT_CONSTRAINTS = constraints/hop_port
+check-timing-hop_port check-clocks-hop_port: export FLAT_TOP = hop_port
+check-timing-hop_port check-clocks-hop_port: export FLAT_NETLISTS = $(or $(FLAT_NETLIST),$(PORT_FINAL)/final.v)
+check-timing-hop_port check-clocks-hop_port: export FLAT_SPEF = $(PORT_FINAL)/final.spef
+check-timing-hop_port check-clocks-hop_port: export FLAT_BLOCKS =
+check-timing-hop_port check-clocks-hop_port: export FLAT_TYPICAL_CELLS =
+check-timing-hop_port check-clocks-hop_port: export FLAT_SLOW_LIBS = $(call hop_port_setting,SLOW_LIB_FILES)
+check-timing-hop_port check-clocks-hop_port: export FLAT_FAST_LIBS = $(call hop_port_setting,FAST_LIB_FILES)
+
+# the partition's netlist stands in for its Liberty view, and its macros'
+# views join the top's
+check-timing-hop_retimer check-clocks-hop_retimer: FLAT_OUT = $(ROUTED)/$(notdir $(TOP_FINAL))
+check-timing-hop_retimer check-clocks-hop_retimer: FLAT_CONSTRAINTS = constraints/hop_retimer
+check-timing-hop_retimer check-clocks-hop_retimer: export FLAT_TOP = hop_retimer
+check-timing-hop_retimer check-clocks-hop_retimer: export FLAT_NETLISTS = \
+  $(or $(FLAT_NETLIST),$(TOP_FINAL)/final.v) $(PORT_FINAL)/final.v
+check-timing-hop_retimer check-clocks-hop_retimer: export FLAT_SPEF = $(TOP_FINAL)/final.spef
+check-timing-hop_retimer check-clocks-hop_retimer: export FLAT_BLOCKS = \
+  $(foreach copy,$(PARTITION_COPIES),$(copy) $(PORT_FINAL)/final.spef)
+check-timing-hop_retimer check-clocks-hop_retimer: export FLAT_TYPICAL_CELLS = fakeram7_256x32 fakeregfile_64x64
+check-timing-hop_retimer check-clocks-hop_retimer: export FLAT_SLOW_LIBS = $(sort $(call hop_port_setting,SLOW_LIB_FILES) \
+  $(filter-out $(call hop_retimer_setting,HOP_PORT_SLOW_LIB),$(call hop_retimer_setting,SLOW_LIB_FILES)))
+check-timing-hop_retimer check-clocks-hop_retimer: export FLAT_FAST_LIBS = $(sort $(call hop_port_setting,FAST_LIB_FILES) \
+  $(filter-out $(call hop_retimer_setting,HOP_PORT_FAST_LIB),$(call hop_retimer_setting,FAST_LIB_FILES)))
+
+check-timing-hop_port check-timing-hop_retimer: check-timing-%:
+	@mkdir -p $(FLAT_OUT)
+	@failed=0; \
+	for mode in $(TIMING_MODES); do \
+	  export FLAT_MODE=$$mode FLAT_SDC=$(or $(TIMING_SDC),$(FLAT_CONSTRAINTS)/$$mode.sdc); \
+	  $(call routed_check,$(PNR) checks/flat_timing.tcl,$(FLAT_OUT)/timing_$$mode.log,timing $* $$mode); \
+	  test $$status -eq 0 || failed=1; \
+	done; \
+	exit $$failed
+
+# the period cut to 600 ps
+$(ROUTED)/bad/func.sdc: constraints/hop_port/func.sdc
+	@mkdir -p $(@D)
+	sed -e 's/-period 709/-period 600/' $< > $@
+
+check-clocks-hop_port check-clocks-hop_retimer: check-clocks-%:
+	@mkdir -p $(FLAT_OUT)
+	@export FLAT_MODE=func FLAT_SDC=$(FLAT_CONSTRAINTS)/func.sdc; \
+	$(call routed_check,$(PNR) checks/port_clocks.tcl,$(FLAT_OUT)/clocks.log,clocks $*); \
+	exit $$status
+
+# one register of the tx strip clocked through four more buffers
+$(ROUTED)/bad/late_clock.v: $(HOP_PORT)/final.v
+	@mkdir -p $(@D)
+	awk '/^ *SDFH.*u_egress\.g_out\[0\]\.bank\[0\]\$$/ {late = 1} \
+	  late && /\.CLK\(/ {match($$0, /\.CLK\([^)]*\)/); clock = substr($$0, RSTART + 5, RLENGTH - 6); \
+	    sub(/\.CLK\([^)]*\)/, ".CLK(late_clock_4)"); late = 0} \
+	  /^endmodule/ && clock != "" {print " wire late_clock_1, late_clock_2, late_clock_3, late_clock_4;"; \
+	    previous = clock; for (stage = 1; stage <= 4; stage++) { \
+	      print " BUFx2_ASAP7_75t_R late_buffer_" stage " (.A(" previous "), .Y(late_clock_" stage "));"; \
+	      previous = "late_clock_" stage}; clock = ""} \
+	  {print}' $< > $@
+	@grep -q late_buffer_4 $@ || { echo "no register u_egress.g_out[0].bank[0] in $<"; rm $@; exit 1; }
+
+# static drop of the partition and the top together, per rail, from the
+# sign-off command's runs at both levels
+# a bad input: make build/checks/routed/bad/ir.json, then
+# make check-ir IR_REPORTS="build/signoff/hop_port/report.json build/checks/routed/bad/ir.json"
+IR_REPORTS ?= $(BUILD)/signoff/hop_port$(IR_REVISION)/report.json $(BUILD)/signoff/hop_retimer$(IR_REVISION)/report.json
+
+check-ir:
+	@mkdir -p $(ROUTED)
+	@$(call routed_check,tclsh checks/ir_levels.tcl $(IR_REPORTS),$(ROUTED)/ir$(IR_REVISION).log,ir); \
+	exit $$status
+
+# a partition's report as a top's, with a drop of 2.9% on every rail
+IR_BAD_FROM ?= $(BUILD)/signoff/hop_port/report.json
+$(ROUTED)/bad/ir.json: $(IR_BAD_FROM)
+	@mkdir -p $(@D)
+	sed -e 's/"name": *"hop_port"/"name": "bad_top"/' \
+	  -e 's/\("text": *"\)[-0-9.e+]* %/\12.9 %/g' $< > $@
+
+# the floorplan, scan, spare and threshold voltage targets held to the
+# routed layout, after the clock tree and repair have added their cells
+$(ROUTED)/%/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$*/config.mk) \
+	  WORK_HOME=$(abspath $(@D)/orfs) $(addprefix print-,$(FLOORPLAN_KEYS)) > $@ || \
+	  { echo "FAIL floorplan $*: the flow's settings could not be read"; exit 1; }
+
+check-final-floorplan-hop_port: FINAL_DEF = $(PORT_FINAL)/final.def
+check-final-floorplan-hop_retimer: FINAL_DEF = $(TOP_FINAL)/final.def
+check-final-floorplan-hop_port check-final-floorplan-hop_retimer: check-final-floorplan-%: $(ROUTED)/%/settings.txt
+	@export FLOW_LIB_DIR=flow/lib FLOORPLAN_SETTINGS=$< FLOORPLAN_DEF=$(FINAL_DEF); \
+	$(call routed_check,$(PNR) checks/floorplan.tcl,$(ROUTED)/$*/floorplan.log,floorplan $*); \
+	exit $$status

@@ -88,7 +88,12 @@ proc buffer_port {port master} {
   set net [port_net $port]
   regsub -all {\W} $port _ name
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "port_buffer_$name"]
-  set outer [odb::dbNet_create $block "port_$name"]
+
+  # the net on the pin keeps the port's name, which extraction and the
+  # netlist then agree on
+  set port_name [$net getName]
+  $net rename "${name}_buffered"
+  set outer [odb::dbNet_create $block $port_name]
   $bterm disconnect
   $bterm connect $outer
   if {[$bterm getIoType] eq "INPUT"} {

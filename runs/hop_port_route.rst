@@ -1,0 +1,109 @@
+Partition routing and timing closure
+====================================
+
+Runs P5 to P9 of the run table. Each is a clean build of the partition from
+synthesis to GDS, and each was read with ``signoff run --only
+slack,electrical`` on its routed layout. The figures rest on the
+single-corner views of the register files and the table RAMs and are
+estimates on those paths.
+
+Land clock gates (P5, P6)
+-------------------------
+
+The routed partition of the first pass missed setup at the slow corner on the
+clock gate enables of the egress land bank::
+
+    fail setup/func/SS: -0.056731 ns (at least 0), xb_in_valid to u_egress.g_land[4].u_gate.u_cell/ENA
+
+The enable came straight from the input port, and a clock gate takes its
+clock ahead of the registers that it feeds. Run P5 clocked the land bank
+every cycle, which moved the miss to the land registers themselves (−7.5 ps
+setup at SS, −2.8 ps hold at FF). Run P6 gated the bank again, from a
+register inside the partition that takes ``xb_in_next_valid``, the crossbar's
+valid one cycle ahead of the codeword. Setup then passed at every corner.
+
+Port buffers (P6, P7)
+---------------------
+
+P6 failed hold at the register bus inputs and sign-off's port buffer check::
+
+    fail port_buffers: 3 ports meet logic with no buffer or pad between: cfg_addr[4], cfg_addr[6], cfg_addr[7]
+    fail hold/func/SS: -0.015482 ns (at least 0), cfg_addr[6] to u_regs.request_address[6]$_DFF_P_/D
+
+Setup repair after the clock tree had removed the input buffers of these
+ports, and hold repair did not insert on a net driven by a port. Run P7 kept
+every buffer (``SKIP_BUFFER_REMOVAL``) and passed the electrical check.
+
+Budget of the input ports (P7 to P9)
+------------------------------------
+
+P7 missed by a few picoseconds at both ends of the same window::
+
+    fail setup/func/SS: -0.006917 ns (at least 0), cfg_wdata[25] to u_regs.request_data[25]$_DFF_P_/D
+    fail hold/func/FF: -0.002892 ns (at least 0), xb_in_code[97] to u_egress.g_land[0].bank[97]$_DFF_P_/D
+
+The port budgets count from the mean clock arrival, and most registers sit
+behind clock gates. An ungated register is clocked 37 ps ahead of the mean at
+SS, where the gate adds most, and behind it at FF. The four hold buffers that
+FF asked took 77 ps at SS, which the 140 ps share of the partition could not
+hold. Run P8 gave the partition 200 ps on the crossbar inputs and the register
+bus inputs, and run P9 on the register bus outputs too, as the constraints
+document derives. P8 then stopped at the flow's own gate at global route
+(−25.2 ps), on the egress correction::
+
+    u_egress.g_correct[3].bank[1099]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)  891.0  916.2  -25.2 (VIOLATED)
+
+That register took the drop flag, an OR over the uncorrectable flags of
+eighteen words after their syndromes. P9 registers the eighteen flags and the
+eighteen error flags and forms the drop and the corrected count a stage
+later, in the out stage.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Electrical
+   * - first pass
+     - land gates enabled from the port
+     - −56.7
+     - −3.7
+     - pass
+   * - P5
+     - land bank clocked every cycle
+     - −7.5
+     - −2.8
+     - pass
+   * - P6
+     - land gates enabled from ``xb_in_next_valid``
+     - pass
+     - −12.1 (−15.5 at SS)
+     - 3 unbuffered ports
+   * - P7
+     - port buffers kept
+     - −6.9
+     - −2.9
+     - pass
+   * - P8
+     - 200 ps on the crossbar and register bus inputs
+     - stopped at global route, −25.2
+     - 
+     - 
+   * - P9
+     - drop and count a stage later, 200 ps on the register bus outputs
+     - pass
+     - pass
+     - pass
+
+P9 reached detailed routing with no router violation, and after it the flow
+reads +4.2 ps of setup and +3.2 ps of hold. Its cells and macros fill 53% of
+the core. Sign-off's slack check passed all 36 items (setup and hold in both
+modes at SS, TT and FF) and its electrical check all 13.
+
+Not run on P9 in this record: the rest of the sign-off checks, which the
+whole run of the partition covers, and flat timing with the top.
