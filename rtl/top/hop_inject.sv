@@ -27,15 +27,12 @@ module hop_inject (
     end
   end
 
-  hop_gated_register #(
-    .WIDTH (1090)
-  ) u_flit (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .enable   (accept),
-    .data_in  ({inject_port, inject_flit}),
-    .data_out ({flit_port, flit})
-  );
+  // the flit register loads every cycle, because its valid arrives at the
+  // port too late to enable a clock gate
+  always_ff @(posedge clk) begin
+    flit_port <= inject_port;
+    flit <= inject_flit;
+  end
 
   // the crossbar grants from these, one edge ahead of the codeword
   assign taken = flit_valid;
