@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at the slow corner
-with the sign-off constraints, ideal clocks before the clock tree. Overflow is
+with the sign-off constraints, ideal clocks before the clock tree, and the
+flow's own figure at global route unless marked as sign-off's. Overflow is
 that of a global route of the stage. Every figure rests on the single-corner
 SRAM views and is an estimate.
 
@@ -69,3 +70,133 @@ SRAM views and is an estimate.
      - 
      - 102,633 cells
      - top placement record
+   * - P5
+     - hop_port
+     - detailed route, GDS
+     - −7.5 (sign-off)
+     - 
+     - −2.8 (sign-off, FF)
+     - none over raw
+     - 0
+     - 
+     - partition routing record
+   * - P6
+     - hop_port
+     - detailed route, GDS
+     - pass (sign-off)
+     - 
+     - −15.5 (sign-off, SS)
+     - none over raw
+     - 0
+     - 
+     - partition routing record
+   * - P7
+     - hop_port
+     - detailed route, GDS, views
+     - −6.9 (sign-off)
+     - 
+     - −2.9 (sign-off, FF)
+     - none over raw
+     - 0
+     - 
+     - partition routing record
+   * - P8
+     - hop_port
+     - global route, stopped at the −20 ps gate
+     - −25.2
+     - 
+     - 
+     - none over raw
+     - 
+     - 
+     - partition routing record
+   * - P9
+     - hop_port
+     - detailed route, GDS, views; whole sign-off
+     - pass (sign-off)
+     - 0
+     - pass (sign-off)
+     - none over raw
+     - 0
+     - 10,268 (53%)
+     - partition routing record
+   * - T2
+     - hop_retimer
+     - placement, views of the first routed partition
+     - −267.7 at placement
+     - 
+     - 
+     - 8% of the die over capacity, 44 edges short
+     - 
+     - 
+     - top routing record
+   * - T3
+     - hop_retimer
+     - global route failed
+     - −205.5 after the tree
+     - 
+     - 
+     - 14 edges short of raw tracks
+     - 
+     - 
+     - top routing record
+   * - T4
+     - hop_retimer
+     - detailed route, unrouted nets
+     - −143.5
+     - −31,381
+     - −15.2
+     - none over raw
+     - 1,361
+     - 
+     - top routing record
+   * - T5
+     - hop_retimer
+     - global route
+     - −209.3
+     - −93,767
+     - −108.4
+     - none over raw
+     - 
+     - 
+     - top routing record
+   * - T6
+     - hop_retimer
+     - global route
+     - −730.9
+     - −166,611
+     - −55.0
+     - 19,307 edges over adjusted capacity
+     - 
+     - 
+     - top routing record
+   * - T7
+     - hop_retimer
+     - detailed route, unrouted nets
+     - −125.6
+     - −126,452
+     - −90.6
+     - 3,624 edges over adjusted capacity
+     - 1,642
+     - 
+     - top routing record
+   * - T8
+     - hop_retimer
+     - detailed route, unrouted nets
+     - −64.0
+     - 
+     - −82.8
+     - 
+     - 1,363
+     - 
+     - top routing record
+   * - T9
+     - hop_retimer
+     - detailed route, unrouted nets
+     - −61.2
+     - 
+     - +11.1
+     - 
+     - 1,781
+     - 
+     - top routing record

@@ -62,7 +62,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.35
+# the cells of the middle column take a fifth of its area; at a density of
+# 0.35 the placer packed the crossbar into its central 75 um, where every
+# bus met and the global route overflowed around the keep-out (run T6)
+export PLACE_DENSITY = 0.22
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/stitch.tcl
 
 # clock tree

@@ -93,15 +93,22 @@ if {[dict size $ledger] != 8} {
   error "floorplan: [dict size $ledger] ledger macros, 8 expected"
 }
 lassign [master_size [dict get $ledger 0]] rf_width rf_height
-set pin_channel 4.8
+# a channel of 4.8 um left 965 router violations on M4 at the ledger pins
+# (run T4); the partition's wheel pairs route clean with 6 um and a soft
+# blockage, and the ledger's pairs get 8 um for their wider words
+set pin_channel 8.0
 set back_gap 1.08
 set group_gap 2.0
 # the band along the north edge takes the inject and eject port registers
 set north_band 20.0
 set pair_width [expr {2 * $rf_width + $pin_channel}]
 set group_width [expr {2 * $pair_width + $back_gap}]
-set ledger_top [snap [expr {$die_top - $north_band}] $outline_grid]
-set ledger_bottom [snap [expr {$ledger_top - $rf_height}] $outline_grid]
+# the macros' M4 pins on M4 tracks and their x on the placement site, as in
+# the partition; snapped to the outline grid only, the pins of the unmirrored
+# macros could not be reached (1,272 router violations at them in run T8)
+set ledger_bottom [track_origin [dict get $ledger 0] [expr {$die_top - $north_band - $rf_height}] R0 down]
+set ledger_top [expr {$ledger_bottom + $rf_height}]
+set site 0.054
 set group_left [list \
   [expr {$keep_left - $group_gap - $group_width}] \
   [expr {$keep_right + $group_gap}]]
@@ -111,8 +118,17 @@ dict for {bank inst} $ledger {
   set side [expr {$bank % 2}]
   set x [expr {[lindex $group_left $group] + $pair * ($pair_width + $back_gap) + $side * ($rf_width + $pin_channel)}]
   set orient [expr {$side ? "R0" : "MY"}]
-  place_macro -macro_name [$inst getName] -location [list [snap $x $outline_grid] $ledger_bottom] \
+  place_macro -macro_name [$inst getName] -location [list [snap $x $site] $ledger_bottom] \
     -orientation $orient -exact
+}
+
+# pin channels
+# cells stay out of them, so that the wires can reach the macro pins
+foreach group_x $group_left {
+  foreach pair {0 1} {
+    set left [expr {$group_x + $pair * ($pair_width + $back_gap) + $rf_width}]
+    create_blockage -region [list $left $ledger_bottom [expr {$left + $pin_channel}] $ledger_top] -soft
+  }
 }
 set ledger_left [lindex $group_left 0]
 set ledger_right [expr {[lindex $group_left 1] + $group_width}]

@@ -17,7 +17,8 @@ HOP_RETIMER_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(HOP_RETIMER_SDC)) \
   HOP_PORT_LEF=$(abspath $(HOP_RETIMER_VIEWS)/hop_port.lef) \
   HOP_PORT_SLOW_LIB=$(abspath $(HOP_RETIMER_VIEWS)/hop_port_slow.lib) \
-  HOP_PORT_FAST_LIB=$(abspath $(HOP_RETIMER_VIEWS)/hop_port_fast.lib)
+  HOP_PORT_FAST_LIB=$(abspath $(HOP_RETIMER_VIEWS)/hop_port_fast.lib) \
+  ADDITIONAL_GDS=$(abspath $(HOP_PORT)/final.gds)
 hop_retimer_setting = $(shell $(HOP_RETIMER_FLOW) -s print-$(1) | sed 's/^$(1): //')
 
 .PHONY: synth-hop_retimer floorplan-hop_retimer place-hop_retimer check-cuts-hop_retimer feeds-hop_retimer
@@ -91,3 +92,6 @@ feeds-hop_retimer: $(HOP_RETIMER)/reports/feeds.txt
 	@cat $<
 
 $(eval $(call late_stages,hop_retimer,HOP_RETIMER))
+
+# the partition's layout is merged into the top's GDS
+$(HOP_RETIMER)/final.gds: $(HOP_PORT)/final.gds

@@ -42,6 +42,29 @@ foreach inst [insts_of_master hop_port] {
   }
 }
 
+# pin channels of the ledger
+# Via stacks of the M5 straps down to the rails filled the channels between
+# facing register files and left over a thousand router violations at their
+# M4 pins (runs T4 and T7), so the straps stay out of the channels too.
+set ledger_boxes [lmap inst [insts_of_master fakeregfile_128x64] {inst_box $inst}]
+foreach west $ledger_boxes {
+  lassign $west west_left west_bottom west_right west_top
+  set gap_right ""
+  foreach east $ledger_boxes {
+    lassign $east east_left east_bottom east_right east_top
+    if {$east_left > $west_right && $east_bottom == $west_bottom &&
+        ($gap_right eq "" || $east_left < $gap_right)} {
+      set gap_right $east_left
+    }
+  }
+  if {$gap_right ne "" && $gap_right - $west_right < 20.0} {
+    foreach layer_name {M5 M6} {
+      lappend ::grid_keepouts [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [dbu $west_right] [dbu $west_bottom] [dbu $gap_right] [dbu $west_top]]
+    }
+  }
+}
+
 # core grid
 # the top's supply pins are its M9 straps, where the bumps land
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9

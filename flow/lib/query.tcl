@@ -106,3 +106,28 @@ proc bus_bits {base} {
   }
   return $ordered
 }
+
+# the lowest y at or above (up) or at or below (down) y at which a macro of
+# inst's master in orientation orient puts its M4 pins on M4 tracks; the
+# pins of the register files and tables lie on the M4 pitch, so an origin
+# that puts one of them on a track puts them all there
+proc track_origin {inst y orient direction} {
+  set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set m4_tracks [lsort -integer [$m4_grid getGridY]]
+  set m4_first [lindex $m4_tracks 0]
+  set m4_step [expr {[lindex $m4_tracks 1] - $m4_first}]
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [$mterm getBBox]
+      break
+    }
+  }
+  set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$orient in {MX R180}} {
+    set offset [expr {[$master getHeight] - $offset}]
+  }
+  set steps [expr {double([dbu $y] + $offset - $m4_first) / $m4_step}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+  return [um [expr {int($steps) * $m4_step + $m4_first - $offset}]]
+}

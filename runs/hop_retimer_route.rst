@@ -1,0 +1,127 @@
+Top routing
+===========
+
+Runs T2 to T8 of the run table. Each is a build of the top from synthesis,
+on the partition views of the run named, with the route gate lowered by
+hand (``HOP_RETIMER_ROUTE_SLACK``) so that the layout goes on past global
+route. Slack is the flow's own figure at the slow corner, with the tree
+propagated after it is built. The partition and ledger views are estimates.
+
+Scan pins and the schedule count (T2, T3)
+-----------------------------------------
+
+With the partition's routed views, placement missed by −268 ps. Next to the
+schedule count, the worst paths ran from the partitions' scan outputs to the
+scan pins on the south edge, which functional mode timed as data::
+
+    u_port_ym/sched_count[28] (hop_port)  574.2  841.9 -267.7 (VIOLATED)
+    scan_out[4] (output)                  405.0  646.2 -241.2 (VIOLATED)
+
+The partitions' chains now reach the scan pins through gates on
+``scan_en``, which hold them at 0 in functional mode. T3 also carried the
+partition's next-cycle valid. Its global route failed (GRT-0116) with 14 gcell
+edges short of tracks around the keep-out, and the router judged it unlikely
+to close.
+
+Crossbar merges (T4)
+--------------------
+
+Counting the nets that cross the middle of the die at T3 gave 8,518, where the
+plan's merge order gives about 3,700. Synthesis had built each output's
+select as one tree, in which the ways of a south partition meet those of the
+north in the same gates, so both sets of ways ran the length of the column.
+Each output now merges its far sources on their own, held by ``keep``: the
+south partition's ways for Y+ and Y-, both south partitions for eject. T4's
+global route then completed with every edge within its raw capacity, at
+−143.5 ps. Detailed routing ended with 1,361 violations, 965 of them on M4 at
+the ledger, whose facing pairs shared a 4.8 um pin channel.
+
+Ledger channels and density (T5 to T8)
+--------------------------------------
+
+T5 widened the ledger's pin channels to 8 um under soft placement
+blockages, and took the inject input register off its clock gate, whose
+enable came from the port (−119 ps at T4). T6 added the egress change of the
+partition's run P9. Its global route read −730.9 ps with 19,307 gcell edges
+over the adjusted capacity: the placer, at a density of 0.35, had packed the
+crossbar into the central 75 um of the middle column, where every bus met.
+T7 placed at a density of 0.22 and came to −125.6 ps at global route, with
+3,624 edges over the adjusted capacity and none short of raw tracks. Its
+detailed route still left 1,642 violations, 1,332 on M4 in the four ledger
+channels, and a few unrouted nets. The M5 straps crossed the channels with
+via stacks down to the rails. T8 keeps the straps out of the channels while
+the grid is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - After the tree (ps)
+     - Global route (ps)
+     - Global route
+     - Router violations
+   * - T3
+     - scan pins gated, next-cycle valid
+     - −205.5
+     - 
+     - failed, 14 edges short
+     - 
+   * - T4
+     - far sources merged apart
+     - −103.7
+     - −143.5
+     - complete
+     - 1,361
+   * - T5
+     - ledger channels 8 um, inject register ungated
+     - 
+     - −209.3
+     - complete
+     - 
+   * - T6
+     - egress drop a stage later
+     - −95.1
+     - −730.9
+     - 19,307 edges over adjusted capacity
+     - 
+   * - T7
+     - placement density 0.22
+     - −56.8
+     - −125.6
+     - 3,624 edges over adjusted capacity
+     - 1,642
+   * - T8
+     - M5 and M6 straps kept out of the ledger's pin channels
+     - 
+     - −64.0
+     - complete
+     - 1,363
+   * - T9
+     - ledger pins on M4 tracks, x on the placement site
+     - −72.9
+     - −61.2
+     - complete
+     - 1,781
+
+Ledger pins (T8, T9, open)
+--------------------------
+
+Neither change cleared the ledger. In T9, 1,666 of the 1,781 violations are
+on M4 within 5 um of the pin edges of the eight register files, such as::
+
+    violation type: Corner Spacing
+        srcs: net:_024409_ net:VDD
+        bbox = (360.9320, 370.2000) - (360.9490, 370.2240) on Layer M4
+
+The abstract of fakeregfile_128x64 runs its M4 supply pins to 48 nm from
+the edge at a pitch of 0.768 um, where the signal pins, 24 nm wide, end; the
+64x64 register files of the partition leave 96 nm and route clean. A trial
+of the same global routes with vias allowed inside M4 pins
+(``VIA_IN_PIN_MIN_LAYER`` and ``VIA_IN_PIN_MAX_LAYER`` at M4) ended at the
+same count. The router stops with three open nets, so the top has no routed
+database, GDS or whole sign-off run yet. Changing the kit's abstract would
+misstate the macro and was not done.
+
+Not run: the top's clock tree and timing beyond the flow's own reports,
+flat timing, any sign-off check of the top but the early one, and IR.
