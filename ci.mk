@@ -4,10 +4,12 @@
 # figure; the sign-off command reads its own rows there itself.
 
 CI_OUT := $(BUILD)/ci
-CI_STEPS ?= function-hop_retimer function-hop_port \
-  flow-hop_port early-hop_port equiv-hop_port \
-  flow-hop_retimer early-hop_retimer equiv-hop_retimer \
-  floorplan-hop_port floorplan-hop_retimer
+
+# two lanes run side by side: the bench and mutant runs, and the layouts with
+# the checks that read them, one step after another in each
+CI_FUNCTION_STEPS ?= function-hop_retimer function-hop_port
+CI_LAYOUT_STEPS ?= flow-hop_port early-hop_port equiv-hop_port floorplan-hop_port \
+  flow-hop_retimer early-hop_retimer equiv-hop_retimer floorplan-hop_retimer
 
 SIGNOFF := signoff
 
@@ -16,21 +18,37 @@ SIGNOFF := signoff
 # the steps are pattern rules, which make never applies to a phony target, so
 # they stay off .PHONY and FORCE makes each run every time
 
-ci:
-	@mkdir -p $(CI_OUT)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# one step of a lane: its verdict goes to a file of its own
+define ci_lane
+	for step in $(1); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=passed; \
+	    verdict=passed; \
 	  elif grep -q "^ci-$$step " signoff/pending 2>/dev/null; then \
-	    passed=$$((passed + 1)); verdict="failed as listed in signoff/pending"; \
-	    tail -5 $(CI_OUT)/$$step.log; \
+	    verdict="failed as listed in signoff/pending"; \
 	  else \
-	    failed=$$((failed + 1)); verdict=FAILED; \
-	    tail -25 $(CI_OUT)/$$step.log; \
+	    verdict=FAILED; \
 	  fi; \
-	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s" > $(CI_OUT)/$$step.verdict; \
+	  cat $(CI_OUT)/$$step.verdict; \
+	done
+endef
+
+ci:
+	@rm -rf $(CI_OUT)
+	@mkdir -p $(CI_OUT)
+	@{ $(call ci_lane,$(CI_FUNCTION_STEPS)); } & \
+	{ $(call ci_lane,$(CI_LAYOUT_STEPS)); }; \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS); do \
+	  if grep -q " passed in \| failed as listed " $(CI_OUT)/$$step.verdict 2>/dev/null; then \
+	    passed=$$((passed + 1)); \
+	    grep -q " failed as listed " $(CI_OUT)/$$step.verdict && tail -5 $(CI_OUT)/$$step.log; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: $$step FAILED"; tail -25 $(CI_OUT)/$$step.log; \
+	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -158,6 +158,13 @@ proc chain_sinks {net} {
         lappend sinks [list block $inst $pin]
       } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^AND2} $master] && $pin in {A B}} {
+        # the gates on scan_en that hold the partitions' chain ends in
+        # functional mode
+        set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+        if {[source_port [$other getNet]] eq "scan_en"} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
       }
     }
   }

@@ -23,6 +23,10 @@ module hop_retimer_tb;
   logic reg_write;
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata;
+  logic master_req;
+  logic master_write;
+  logic [15:0] master_addr;
+  logic [31:0] master_wdata;
   wire reg_ack;
   wire [31:0] reg_rdata;
   logic scan_en;
@@ -92,6 +96,7 @@ module hop_retimer_tb;
   bit model_live;
   bit checks_on;
   bit junk_in_reset;
+  longint junk_until;
   bit junk_when_idle;
   bit hold_known [OUTPUTS];
   flit_t hold_flit [OUTPUTS];
@@ -103,6 +108,10 @@ module hop_retimer_tb;
   longint reset_cycle;
   int core_reset_total;
   int core_reset_mgmt_edges;
+  bit ack_at_core_reset;
+  int eject_cut;
+  logic test_mode_next;
+  bit held_at_core_reset;
   event core_released;
 
   // management side state
@@ -120,6 +129,8 @@ module hop_retimer_tb;
   bit ack_in_reset;
   bit access_now;
   longint access_cycles_last;
+  longint ack_cycle;
+  int ack_edges;
   longint access_cycles_max;
   int accesses;
 
@@ -205,6 +216,11 @@ module hop_retimer_tb;
     return "after the reset";
   endfunction
 
+  function automatic string access_kind(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
   function automatic flit_t random_flit();
     flit_t f;
     for (int k = 0; k < 34; k++) f[k * 32 +: 32] = $urandom;
@@ -237,26 +253,29 @@ module hop_retimer_tb;
   endfunction
 
   // compare every output in every cycle
+  // eject_valid falls at the third edge after rst_n falls and tx_valid at the fourth (the first and
+  // second in test mode), so the model drops its flits in flight after the eject edge, and the flit
+  // pins hold throughout
   function automatic void check_outputs();
-    bit lenient;
+    longint since;
+    bit expect_valid;
     logic valid;
     flit_t flit;
     flit_record item;
 
     model.resolve(cycle);
     if (ledger_gap == cycle) model.ledger_complete();
-    lenient = (cycle - reset_cycle) <= 2;
-    if (!checks_on && cycle - reset_cycle >= 3) checks_on = 1;
+    since = cycle - reset_cycle;
+    if (!checks_on && since >= 4) checks_on = 1;
 
     for (int o = 0; o < OUTPUTS; o++) begin
       valid = seen_valid(o);
       flit = seen_flit(o);
       item = model.out_record[o];
+      expect_valid = model.out_valid[o];
+      if (since >= ((o == EJECT) ? eject_cut : eject_cut + 1) && since <= eject_cut) expect_valid = 0;
       if (!checks_on) continue;
-      if (lenient) begin
-        if (valid === 1'b1 && !(model.out_valid[o] && flit === item.expected))
-          fail($sformatf("%s: flit at the start of a reset that was not due: %s", code_name(o), flit_text(flit)));
-      end else if (model.out_valid[o]) begin
+      if (expect_valid) begin
         if (valid !== 1'b1) begin
           fail($sformatf("%s: flit due (from link %0d way %0d, arrived %0d, wait %0d) but valid is %b: %s",
                          code_name(o), item.source, item.way, item.rx_cycle, item.wait_cycles, valid,
@@ -282,15 +301,19 @@ module hop_retimer_tb;
 
     if (checks_on && scan_out !== 40'd0) fail($sformatf("scan_out is 0x%010h in mode func", scan_out));
 
-    if (cycle == reset_cycle + 2) begin
-      model.core_reset();
-      foreach (hold_known[o]) hold_known[o] = 0;
-    end
-    if (cycle == reset_cycle + 8) begin
-      for (int o = 0; o < OUTPUTS; o++) begin
-        hold_flit[o] = seen_flit(o);
-        hold_known[o] = 1;
-      end
+    if (since == eject_cut) model.core_reset();
+  endfunction
+
+  // keys are collected first, because deleting inside foreach skips entries in this simulator
+  function automatic void drop_stimulus(longint first);
+    longint keys [$];
+    foreach (stim_rx[key]) if (key >= first * 4) keys.push_back(key);
+    foreach (keys[k]) stim_rx.delete(keys[k]);
+    keys.delete();
+    foreach (stim_inject[key]) if (key >= first) keys.push_back(key);
+    foreach (keys[k]) begin
+      stim_inject.delete(keys[k]);
+      stim_inject_port.delete(keys[k]);
     end
   endfunction
 
@@ -304,54 +327,62 @@ module hop_retimer_tb;
       model_live = 0;
       core_reset_total++;
       core_reset_mgmt_edges = 0;
+      ack_at_core_reset = (reg_ack === 1'b1);
+      eject_cut = (test_mode === 1'b1) ? 1 : 3;
+      held_at_core_reset = (reg_ack === 1'b1) && (reg_req === 1'b1);
       $display("INFO cycle %0d: core reset asserted for %0d cycles", cycle, core_reset_left);
     end else if (core_reset_active) begin
       core_reset_left--;
       if (core_reset_left <= 0) begin
         rst_n <= 1'b1;
         core_reset_active = 0;
+        if (test_mode !== 1'b1 && junk_until < cycle + 2) junk_until = cycle + 2;
         $display("INFO cycle %0d: core reset released", cycle);
         // traffic scheduled across the reset ends with it
-        foreach (stim_rx[key]) if (key >= cycle * 4) stim_rx.delete(key);
-        foreach (stim_inject[key]) if (key >= cycle) stim_inject.delete(key);
+        drop_stimulus(cycle);
         ->core_released;
       end
     end
   endfunction
 
-  task automatic drive_inputs();
+  // the inputs of cycle n change just after the rising edge that ends cycle n - 1, as from a
+  // register upstream, so that a register on the wrong clock edge takes a flit early
+  task automatic drive_inputs(input longint n);
     longint key;
     flit_t flit;
     int fate;
-    sched_count <= count_base + 32'(cycle);
+    bit junk_now;
+    // the first two flits after rst_n rises still meet the synchronized reset
+    junk_now = junk_in_reset && (core_reset_active || n < junk_until);
+    sched_count <= count_base + 32'(n);
     for (int c = 0; c < LINKS; c++) begin
-      key = cycle * 4 + c;
+      key = n * 4 + c;
       if (stim_rx.exists(key)) begin
         flit = stim_rx[key];
         stim_rx.delete(key);
         rx_valid[c] <= 1'b1;
         rx_flit[c] <= flit;
         if (model_live) begin
-          fate = model.receive(c, cycle, count_base + 32'(cycle), flit);
-          if (fate == PLACED && cycle >= window_start && cycle < window_end) rx_window[c]++;
+          fate = model.receive(c, n, count_base + 32'(n), flit);
+          if (fate == PLACED && n >= window_start && n < window_end) rx_window[c]++;
         end
-      end else if (core_reset_active && junk_in_reset) begin
+      end else if (junk_now) begin
         rx_valid[c] <= 1'b1;
         rx_flit[c] <= random_flit();
       end else begin
         rx_valid[c] <= 1'b0;
         if (junk_when_idle) rx_flit[c] <= random_flit();
       end
-      if (table_gap[c] == cycle) model.table_complete(c);
+      if (table_gap[c] == n) model.table_complete(c);
     end
-    if (stim_inject.exists(cycle)) begin
+    if (stim_inject.exists(n)) begin
       inject_valid <= 1'b1;
-      inject_port <= 2'(stim_inject_port[cycle]);
-      inject_flit <= stim_inject[cycle];
-      if (model_live) model.inject(cycle, stim_inject_port[cycle], stim_inject[cycle]);
-      stim_inject.delete(cycle);
-      stim_inject_port.delete(cycle);
-    end else if (core_reset_active && junk_in_reset) begin
+      inject_port <= 2'(stim_inject_port[n]);
+      inject_flit <= stim_inject[n];
+      if (model_live) model.inject(n, stim_inject_port[n], stim_inject[n]);
+      stim_inject.delete(n);
+      stim_inject_port.delete(n);
+    end else if (junk_now) begin
       inject_valid <= 1'b1;
       inject_port <= 2'($urandom);
       inject_flit <= random_flit();
@@ -370,8 +401,10 @@ module hop_retimer_tb;
     end
     core_reset_step();
     check_outputs();
-    drive_inputs();
+    test_mode <= test_mode_next;
   end
+
+  always @(posedge clk) drive_inputs(cycle + 1);
 
   // management reset control and handshake monitor
   function automatic void mgmt_reset_step();
@@ -399,8 +432,11 @@ module hop_retimer_tb;
     bit quiet;
     bit exempt;
     if (mgmt_reset_active) mgmt_reset_edges++;
-    if (core_reset_active) core_reset_mgmt_edges++;
-    quiet = (mgmt_reset_active && mgmt_reset_edges >= 4) || (core_reset_active && core_reset_mgmt_edges >= 5);
+    quiet = (mgmt_reset_active && mgmt_reset_edges >= 4) || (core_reset_active && core_reset_mgmt_edges >= 4);
+    if (core_reset_active && ack_at_core_reset && reg_ack === 1'b0) begin
+      $display("INFO cycle %0d: reg_ack fell at mgmt_clk edge %0d of the core reset", cycle, core_reset_mgmt_edges);
+      ack_at_core_reset = 0;
+    end
     exempt = mgmt_reset_active || mgmt_settle > 0 || core_reset_active || cycle < 8;
     if (mgmt_settle > 0) mgmt_settle--;
     if (quiet && reg_ack !== 1'b0) fail($sformatf("reg_ack is %b while a reset is asserted", reg_ack));
@@ -414,8 +450,22 @@ module hop_retimer_tb;
     previous_rdata = reg_rdata;
   endfunction
 
+  // register port master
+  // The master's tasks only set these variables, and a plain always block drives the pins from them at the
+  // rising edge. The simulator does not re-evaluate the design's input logic after a nonblocking write from
+  // a class task, so pins driven that way were seen one edge late.
+  always @(posedge mgmt_clk) begin
+    reg_req <= master_req;
+    reg_write <= master_write;
+    reg_addr <= master_addr;
+    reg_wdata <= master_wdata;
+  end
+
   // the request as the block sampled it
-  always @(posedge mgmt_clk) request_seen = reg_req;
+  always @(posedge mgmt_clk) begin
+    request_seen = reg_req;
+    if (core_reset_active) core_reset_mgmt_edges++;
+  end
 
   always @(negedge mgmt_clk) begin
     mgmt_reset_step();
@@ -516,8 +566,7 @@ module hop_retimer_tb;
   endfunction
 
   function automatic void stop_traffic();
-    foreach (stim_rx[key]) if (key > (cycle + 1) * 4) stim_rx.delete(key);
-    foreach (stim_inject[key]) if (key > cycle + 1) stim_inject.delete(key);
+    drop_stimulus(cycle + 2);
   endfunction
 
   // the simulator inlines a module task at every call, so transfers and runs are class methods
@@ -533,29 +582,31 @@ module hop_retimer_tb;
       if (!access_now) @(negedge mgmt_clk);
       access_now = 0;
       while (mgmt_abort) @(negedge mgmt_clk);
-      reg_addr <= addr;
-      reg_write <= write;
-      reg_wdata <= wdata;
-      reg_req <= 1'b1;
+      master_addr = addr;
+      master_write = write;
+      master_wdata = wdata;
+      master_req = 1'b1;
       start = cycle;
       waited = 0;
       forever begin
         @(negedge mgmt_clk);
         if (mgmt_abort) begin
-          reg_req <= 1'b0;
+          master_req = 1'b0;
           return;
         end
         if (reg_ack === 1'b1) break;
         waited++;
         if (waited > 2000) begin
-          fail($sformatf("no reg_ack for the %s of 0x%04h", write ? "write" : "read", addr));
+          fail($sformatf("no reg_ack for the %s of 0x%04h", access_kind(write), addr));
           finish_run();
         end
       end
       rdata = reg_rdata;
+      ack_edges = waited - 1;
       ack_resets = core_reset_total;
       ack_in_reset = core_reset_active;
-      reg_req <= 1'b0;
+      ack_cycle = cycle;
+      master_req = 1'b0;
       waited = 0;
       forever begin
         @(negedge mgmt_clk);
@@ -563,7 +614,7 @@ module hop_retimer_tb;
         if (reg_ack === 1'b0) break;
         waited++;
         if (waited > 2000) begin
-          fail($sformatf("reg_ack stays high after the %s of 0x%04h", write ? "write" : "read", addr));
+          fail($sformatf("reg_ack stays high after the %s of 0x%04h", access_kind(write), addr));
           finish_run();
         end
       end
@@ -615,6 +666,33 @@ module hop_retimer_tb;
       reg_rd(addr, value);
       if ((value & mask) !== (expected & mask))
         fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h (mask 0x%08h)", addr, value, expected, mask));
+    endtask
+
+    // an access to an idle port, acknowledged at the fourth mgmt_clk edge after the one that samples
+    // reg_req, and for a write the old value of a top register or zero for a partition register
+    task timed_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata);
+      logic [31:0] value;
+      logic [31:0] expected;
+      logic [31:0] mask;
+      bit completed;
+      int link;
+      int offset;
+      expected = model.read_expect(addr);
+      mask = model.read_mask(addr);
+      if (write && model.is_port_addr(addr, link, offset)) begin
+        expected = '0;
+        mask = '1;
+      end
+      repeat (4) @(negedge mgmt_clk);
+      access_now = 1;
+      reg_access(write, addr, wdata, value, completed);
+      if (ack_edges != 4)
+        fail($sformatf("%s of 0x%04h acknowledged %0d mgmt_clk edges after reg_req was sampled", access_kind(write),
+                       addr, ack_edges));
+      if ((value & mask) !== (expected & mask))
+        fail($sformatf("%s of 0x%04h gives reg_rdata 0x%08h, expected 0x%08h", access_kind(write), addr, value,
+                       expected));
+      if (write) model.write(addr, wdata);
     endtask
 
     task poll_table(input int link);
@@ -1037,10 +1115,12 @@ module hop_retimer_tb;
         wait_cycles(6);
       end
 
-      // every codeword bit of every partition's wheel and of every egress, two words a flit
+      // every codeword bit of every partition's wheel and of every egress, two words a flit, with bits A
+      // and B swapped on alternate paths so that each selects every bit
       for (int b = 0; b < 618; b++) begin
         for (int k = 0; k < 5; k++) begin
-          reg_wr(part_addr(sweep_link[k], ERR_INJECT), error_value(b, 1, b + 618, b < 617));
+          if (k % 2 == 0) reg_wr(part_addr(sweep_link[k], ERR_INJECT), error_value(b, 1, b + 618, b < 617));
+          else reg_wr(part_addr(sweep_link[k], ERR_INJECT), error_value(b + 618, b < 617, b, 1));
           sync_clk();
           send(sweep_link[k], cycle + 2, stream_of(sweep_link[k], sweep_code[k]), 5, random_slack());
         end
@@ -1310,9 +1390,13 @@ module hop_retimer_tb;
         end
       join
       either = ack_in_reset;
-      $display("INFO reset sweep: write of 0x%04h, reset %0d cycles in, acknowledge %s", addr, delay,
-               ack_text(ack_resets != core_reset_total, ack_in_reset));
+      $display("INFO reset sweep: write of 0x%04h, reset %0d cycles in, acknowledge %s, reg_req %s at the reset",
+               addr, delay, ack_text(ack_resets != core_reset_total, ack_in_reset),
+               held_at_core_reset ? "held" : "not held");
       wait_ready();
+
+      // reg_ack and reg_req were both high as the reset started, so the write is repeated
+      if (!either && ack_resets != core_reset_total && held_at_core_reset) model.write(addr, value);
       if (!either) begin
         reg_check(addr);
         return;
@@ -1351,6 +1435,214 @@ module hop_retimer_tb;
       reg_check(addr);
     endtask
 
+    // a master that keeps reg_req high after reg_ack while a core reset cuts the access
+    // drop 0 holds it for the repeat's acknowledge, 1 drops it once reg_ack has fallen, and 2 drops it
+    // as soon as the reset has started, while reg_ack is still high
+    task cut_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata, input int drop,
+                    output logic [31:0] first_rdata, output logic [31:0] second_rdata);
+      int waited;
+      second_rdata = '0;
+      @(negedge mgmt_clk);
+      master_addr = addr;
+      master_write = write;
+      master_wdata = wdata;
+      master_req = 1'b1;
+      waited = 0;
+      while (reg_ack !== 1'b1) begin
+        @(negedge mgmt_clk);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("no reg_ack for the %s of 0x%04h", access_kind(write), addr));
+          finish_run();
+        end
+      end
+      first_rdata = reg_rdata;
+      accesses++;
+
+      // the reset starts while reg_ack is high, with drop 3 less than one clk cycle before a mgmt_clk edge
+      if (drop == 3) begin
+        @(posedge clk);
+        while (mgmt_edge_distance() <= 0.36 || mgmt_edge_distance() > 1.06) @(posedge clk);
+        drop = 0;
+      end
+      core_reset_request = 300;
+      while (!core_reset_active) @(posedge clk);
+      if (drop == 2) begin
+        master_req = 1'b0;
+        return;
+      end
+      @(negedge mgmt_clk);
+      while (reg_ack !== 1'b0) @(negedge mgmt_clk);
+      if (drop == 1) begin
+        master_req = 1'b0;
+        return;
+      end
+
+      // the repeat is acknowledged once the block is ready
+      waited = 0;
+      while (reg_ack !== 1'b1) begin
+        @(negedge mgmt_clk);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("no second reg_ack for the %s of 0x%04h held across a core reset", access_kind(write),
+                         addr));
+          finish_run();
+        end
+      end
+      if (core_reset_active) fail($sformatf("access to 0x%04h acknowledged again while the core reset is asserted", addr));
+      second_rdata = reg_rdata;
+      master_req = 1'b0;
+      while (reg_ack !== 1'b0) @(negedge mgmt_clk);
+      accesses++;
+    endtask
+
+    function real mgmt_edge_distance();
+      real phase;
+      phase = $realtime - 1.234;
+      return 5.0 - (phase - 5.0 * $floor(phase / 5.0));
+    endfunction
+
+    task expect_rdata(input string what, input logic [31:0] seen, input logic [31:0] expected);
+      if (seen !== expected) fail($sformatf("%s: reg_rdata 0x%08h, expected 0x%08h", what, seen, expected));
+    endtask
+
+    // acknowledged accesses that a core reset cuts, and the requests after them
+    task cut_accesses();
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [31:0] value;
+      bit completed;
+
+      // reg_req held: the access is repeated and acknowledged again with the data of the repeat
+      reg_wr(LEDGER_LO_ADDR, 32'h0101_2020);
+      reg_wr(LEDGER_HI_ADDR, 32'h3030_4040);
+      cut_access(1'b1, LEDGER_LO_ADDR, 32'h5AA5_0F0F, 0, first, second);
+      expect_rdata("write of LEDGER_LO before a core reset", first, 32'h0101_2020);
+      expect_rdata("write of LEDGER_LO repeated after a core reset", second, 32'h0000_0000);
+      wait_ready();
+      model.write(LEDGER_LO_ADDR, 32'h5AA5_0F0F);
+      reg_check(LEDGER_LO_ADDR);
+      reg_check(LEDGER_HI_ADDR);
+
+      reg_wr(LEDGER_HI_ADDR, 32'h3131_4141);
+      cut_access(1'b0, LEDGER_HI_ADDR, '0, 0, first, second);
+      expect_rdata("read of LEDGER_HI before a core reset", first, 32'h3131_4141);
+      expect_rdata("read of LEDGER_HI repeated after a core reset", second, 32'h0000_0000);
+      wait_ready();
+
+      cut_access(1'b1, part_addr(XP, TABLE_DATA), 32'h0BAD_F00D, 0, first, second);
+      expect_rdata("write of a partition register before a core reset", first, 32'h0000_0000);
+      expect_rdata("write of a partition register repeated after a core reset", second, 32'h0000_0000);
+      wait_ready();
+      model.write(part_addr(XP, TABLE_DATA), 32'h0BAD_F00D);
+      reg_check(part_addr(XP, TABLE_DATA));
+
+      cut_access(1'b0, ID_ADDR, '0, 3, first, second);
+      expect_rdata("ID read held across a core reset", second, ID_VALUE);
+      wait_ready();
+
+      // reg_req dropped during the reset: the repeat closes without reg_ack, and a new request raised
+      // during the reset waits for it and gets its own data
+      reg_wr(LEDGER_LO_ADDR, 32'h7777_0000);
+      cut_access(1'b1, LEDGER_LO_ADDR, 32'h1234_8765, 1, first, second);
+      expect_rdata("write of LEDGER_LO before a core reset", first, 32'h7777_0000);
+      reg_access(1'b0, ID_ADDR, '0, value, completed);
+      if (ack_in_reset) fail("request raised during a core reset acknowledged before the reset ended");
+      expect_rdata("ID read raised after a cut write, during the core reset", value, ID_VALUE);
+      wait_ready();
+      model.write(LEDGER_LO_ADDR, 32'h1234_8765);
+      reg_check(LEDGER_LO_ADDR);
+
+      // the same with a cut read and a write raised in the first cycle after the reset
+      cut_access(1'b0, ID_ADDR, '0, 1, first, second);
+      expect_rdata("ID read before a core reset", first, ID_VALUE);
+      @(core_released);
+      reg_access(1'b1, LEDGER_HI_ADDR, 32'h2222_9999, value, completed);
+      expect_rdata("write of LEDGER_HI raised after a cut read, in the first cycle after the reset", value,
+                   32'h0000_0000);
+      wait_ready();
+      model.write(LEDGER_HI_ADDR, 32'h2222_9999);
+      reg_check(LEDGER_HI_ADDR);
+
+      // a cut partition write, then a read of the same register
+      cut_access(1'b1, part_addr(YM, TABLE_DATA), 32'h600D_CAFE, 1, first, second);
+      expect_rdata("write of a partition register before a core reset", first, 32'h0000_0000);
+      reg_access(1'b0, part_addr(YM, TABLE_DATA), '0, value, completed);
+      expect_rdata("read of a partition register after its write was cut by a core reset", value, 32'h600D_CAFE);
+      wait_ready();
+      model.write(part_addr(YM, TABLE_DATA), 32'h600D_CAFE);
+
+      // with no new request the repeat never raises reg_ack
+      cut_access(1'b1, LEDGER_HI_ADDR, 32'h0F1E_2D3C, 1, first, second);
+      @(core_released);
+      wait_cycles(200);
+      wait_ready();
+      model.write(LEDGER_HI_ADDR, 32'h0F1E_2D3C);
+      reg_check(LEDGER_HI_ADDR);
+
+      // reg_req dropped before reg_ack has fallen is still a drop during the reset
+      cut_access(1'b1, LEDGER_LO_ADDR, 32'h4B4B_B4B4, 2, first, second);
+      @(core_released);
+      wait_cycles(200);
+      wait_ready();
+      model.write(LEDGER_LO_ADDR, 32'h4B4B_B4B4);
+      reg_check(LEDGER_LO_ADDR);
+    endtask
+
+    // a reset shorter than the table sweep leaves the block out of service until the sweep ends
+    task short_reset();
+      logic [31:0] value;
+      bit completed;
+      longint start;
+      int wait_value;
+
+      program_route(XM, XP);
+      program_route(XM, EJECT);
+      program_route(YP, YM);
+      sync_clk();
+
+      // both ways of the slots up to the horizon are occupied beyond the reset's end
+      for (longint n = cycle + 3; n < cycle + 200; n += 2) begin
+        wait_value = 2 + int'(n / 2 % 60);
+        send_route(XM, n, XP, wait_value);
+        send_route(XM, n + 1, EJECT, wait_value - 1);
+        send_route(YP, n, YM, 55);
+      end
+      wait_cycles(80);
+      core_reset_request = 40;
+      while (!core_reset_active) @(posedge clk);
+      start = reset_cycle;
+      junk_until = start + 240;
+      reg_access(1'b0, ID_ADDR, '0, value, completed);
+      expect_rdata("ID read during a short core reset", value, ID_VALUE);
+      if (ack_cycle < start + 256 || ack_cycle > start + 40 + 256 + 60)
+        fail($sformatf("read raised during a 40-cycle core reset at cycle %0d acknowledged at cycle %0d", start,
+                       ack_cycle));
+      wait_ready();
+      check_counters();
+      table_read_check(XM, stream_of(XM, XP));
+      table_read_check(XM, stream_of(XM, EJECT));
+      table_read_check(YP, stream_of(YP, YM));
+      ledger_read_check(stream_of(XM, EJECT));
+    endtask
+
+    // test_mode bypasses the reset synchronizer, so the reset acts two edges sooner
+    task test_mode_reset();
+      program_route(XM, XP);
+      program_route(XP, XM);
+      program_route(YM, YP);
+      program_route(YP, EJECT);
+      test_mode_next = 1'b1;
+      sync_clk();
+      steady_traffic(cycle + 3, 400);
+      wait_cycles(150);
+      request_core_reset(300);
+      wait_ready();
+      test_mode_next = 1'b0;
+      wait_cycles(2);
+      check_counters();
+    endtask
+
     // core reset alone, mid-traffic and across a register transfer
     task run_reset_core();
       logic [31:0] value;
@@ -1363,12 +1655,31 @@ module hop_retimer_tb;
       program_route(YP, EJECT);
       sync_clk();
       start = cycle + 3;
-      steady_traffic(start, 400);
+      steady_traffic(start, 1200);
       wait_cycles(150);
+
+      // registers to clear, with a table access and a ledger command held off by the traffic
+      for (int c = 0; c < LINKS; c++) reg_wr(part_addr(c, ERR_INJECT), error_value(300 + c, 0, 900 + c, 0));
+      reg_wr(part_addr(XP, TABLE_DATA), 32'h1234_5678);
+      reg_wr(part_addr(XP, TABLE_CMD), {15'd0, 1'b1, 6'd0, 10'h2AA});
+      expect_busy(part_addr(XP, TABLE_CMD), "table write under traffic before a core reset");
+      reg_wr(LEDGER_HI_ADDR, 32'h0000_7777);
+      ledger_command(3, 10'h155);
+      expect_busy(LEDGER_CMD_ADDR, "ledger write under ejects before a core reset");
 
       // a register write is open when the reset starts in mid-traffic
       write_then_reset(LEDGER_LO_ADDR, 32'h1357_9BDF, 4, 300);
       check_counters();
+      for (int c = 0; c < LINKS; c++) begin
+        reg_check(part_addr(c, ERR_INJECT));
+        reg_check(part_addr(c, TABLE_CMD));
+        reg_check(part_addr(c, TABLE_DATA));
+      end
+      reg_expect(part_addr(XP, TABLE_CMD), 32'h0, 32'hFFFF_FFFF);
+      reg_expect(LEDGER_CMD_ADDR, 32'h0, 32'hFFFF_FFFF);
+      reg_check(LEDGER_HI_ADDR);
+      table_read_check(XP, 10'h2AA);
+      ledger_read_check(10'h155);
       table_read_check(XM, stream_of(XM, XP));
       ledger_read_check(stream_of(YP, EJECT));
 
@@ -1398,6 +1709,10 @@ module hop_retimer_tb;
       join
       wait_ready();
       reg_check(part_addr(XM, RX_FLITS));
+
+      cut_accesses();
+      short_reset();
+      test_mode_reset();
 
       // the reset's start swept over every cycle of one transfer
       reg_wr(LEDGER_HI_ADDR, 32'h2468_ACE0);
@@ -1476,6 +1791,10 @@ module hop_retimer_tb;
       steady_traffic(start, 8000);
       wait_cycles(100);
 
+      // clk registers that no access below touches
+      for (int c = 0; c < LINKS; c++) reg_wr(part_addr(c, ERR_INJECT), error_value(100 + c, 0, 1000 + c, 0));
+      reg_wr(part_addr(YM, TABLE_DATA), 32'h3C3C_5A5A);
+      reg_wr(LEDGER_HI_ADDR, 32'h0000_ABCD);
       reg_wr(LEDGER_LO_ADDR, 32'h0F0F_0F0F);
       length = int'(access_cycles_last) / 7 + 2;
       $display("INFO reset_mgmt: one write takes %0d clk cycles", access_cycles_last);
@@ -1488,6 +1807,9 @@ module hop_retimer_tb;
       stop_traffic();
       drain();
       check_counters();
+      for (int c = 0; c < LINKS; c++) reg_check(part_addr(c, ERR_INJECT));
+      reg_check(part_addr(YM, TABLE_DATA));
+      reg_check(LEDGER_HI_ADDR);
 
       // both resets at their minimum lengths, with a write open
       fork
@@ -1505,6 +1827,14 @@ module hop_retimer_tb;
       wait_ready();
       check_counters();
       reg_check(LEDGER_HI_ADDR);
+
+      // both memories were swept
+      for (int c = 0; c < LINKS; c++) table_read_check(c, stream_of(c, c == XM ? XP : c == XP ? XM : c == YM ? YP : EJECT));
+      ledger_read_check(stream_of(YP, EJECT));
+      sync_clk();
+      for (int c = 0; c < LINKS; c++)
+        send(c, cycle + 3, stream_of(c, c == XM ? XP : c == XP ? XM : c == YM ? YP : EJECT), 4, random_slack());
+      drain();
       program_route(XM, XP);
       sync_clk();
       for (longint n = cycle + 3; n < cycle + 40; n++) send_route(XM, n, XP, int'(n % 5));
@@ -1524,10 +1854,9 @@ module hop_retimer_tb;
       reg_check(LEDGER_CMD_ADDR);
       reg_check(LEDGER_LO_ADDR);
       reg_check(LEDGER_HI_ADDR);
-      table_read_check(XM, 10'h0FF);
-      table_read_check(XP, 10'h100);
-      table_read_check(YM, 10'h2AB);
-      table_read_check(YP, 10'h3FF);
+      for (int c = 0; c < LINKS; c++) begin
+        for (int g = 0; g < 4; g++) table_read_check(c, g * 256 + (c * 64 + g * 67 + 200) % 256);
+      end
       ledger_read_check(10'h07F);
       ledger_read_check(10'h0A0);
       ledger_read_check(10'h1C3);
@@ -1562,8 +1891,21 @@ module hop_retimer_tb;
       logic [31:0] value;
       longint t;
 
-      reg_check(ID_ADDR);
-      reg_wr(ID_ADDR, 32'h0000_0000);
+      // acknowledge time and write data on an idle port
+      timed_access(1'b0, ID_ADDR, '0);
+      timed_access(1'b1, ID_ADDR, 32'h0000_0000);
+      timed_access(1'b1, STATUS_ADDR, 32'hFFFF_FFFF);
+      timed_access(1'b1, LEDGER_LO_ADDR, 32'h1357_2468);
+      timed_access(1'b1, LEDGER_LO_ADDR, 32'h0000_0000);
+      timed_access(1'b1, LEDGER_HI_ADDR, 32'h8421_1248);
+      timed_access(1'b1, 16'h0019, 32'hFFFF_FFFF);
+      for (int c = 0; c < LINKS; c++) begin
+        timed_access(1'b1, part_addr(c, TABLE_DATA), 32'hCAFE_0000 + 32'(c));
+        timed_access(1'b0, part_addr(c, TABLE_DATA), '0);
+      end
+      timed_access(1'b1, part_addr(YP, ERR_INJECT), 32'h0000_0345);
+      timed_access(1'b0, part_addr(YP, ERR_INJECT), '0);
+      timed_access(1'b0, part_addr(XM, 8'h40), '0);
       reg_check(ID_ADDR);
       reg_check(STATUS_ADDR);
       reg_wr(STATUS_ADDR, 32'hFFFF_FFFF);
@@ -1637,10 +1979,10 @@ module hop_retimer_tb;
         reg_wr(part_addr(c, RX_FLITS), $urandom);
         reg_wr(part_addr(c, TX_FLITS), $urandom);
       end
-      reg_wr(part_addr(XM, PLACED_FLITS), 32'h0);
+      timed_access(1'b1, part_addr(XM, PLACED_FLITS), 32'h0);
       reg_wr(CONFLICT_ADDR + 4, 32'h1);
-      reg_wr(INJECT_FLITS_ADDR, 32'h1);
-      reg_wr(EJECT_FLITS_ADDR, 32'hFFFF_FFFF);
+      timed_access(1'b1, INJECT_FLITS_ADDR, 32'h1);
+      timed_access(1'b1, EJECT_FLITS_ADDR, 32'hFFFF_FFFF);
       check_counters();
 
       // every address bit of every table and of the ledger
@@ -1744,6 +2086,7 @@ module hop_retimer_tb;
     model_live = 0;
     checks_on = 0;
     junk_in_reset = 1;
+    junk_until = 0;
     junk_when_idle = 0;
     foreach (hold_known[o]) begin
       hold_known[o] = 0;
@@ -1755,6 +2098,8 @@ module hop_retimer_tb;
     reset_cycle = 0;
     core_reset_total = 1;
     core_reset_mgmt_edges = 0;
+    ack_at_core_reset = 0;
+    held_at_core_reset = 0;
     mgmt_reset_request = 0;
     mgmt_reset_left = 8;
     mgmt_reset_active = 1;
@@ -1768,6 +2113,8 @@ module hop_retimer_tb;
     ack_in_reset = 0;
     access_now = 0;
     access_cycles_last = 0;
+    ack_cycle = 0;
+    ack_edges = 0;
     access_cycles_max = 0;
     accesses = 0;
     errors = 0;
@@ -1795,8 +2142,14 @@ module hop_retimer_tb;
     reg_write = 1'b0;
     reg_addr = '0;
     reg_wdata = '0;
+    master_req = 1'b0;
+    master_write = 1'b0;
+    master_addr = '0;
+    master_wdata = '0;
     scan_en = 1'b0;
     test_mode = 1'b0;
+    test_mode_next = 1'b0;
+    eject_cut = 3;
     scan_in = '0;
 
     run = new();

@@ -74,3 +74,4 @@ export SKIP_BUFFER_REMOVAL = 1
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB_DIR)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB_DIR)/post_route.tcl

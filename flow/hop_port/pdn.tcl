@@ -16,6 +16,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # macros
-# the register files and tables have their supply pins on M4, under the M5 straps
+# The register files and tables have their supply pins on M4. The core's M5
+# straps crossed a register file at one or two points a net, and the drop at
+# the wheel came to 3% against the partition's 0.5% (run P9), so the macro
+# grid lays M5 straps of its own over every macro, four a net.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

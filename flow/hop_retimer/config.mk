@@ -87,6 +87,7 @@ export SKIP_BUFFER_REMOVAL = 1
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB_DIR)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB_DIR)/post_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
