@@ -324,7 +324,10 @@ codeword from the crossbar (land), decode and correct all eighteen words
 (correct), and add the wait to the cumulative slack of the header, saturating
 at 65,535, as they register the outgoing flit (tx). A flit with an
 uncorrectable word is dropped. The number of corrected words of each flit that
-leaves is added to a counter.
+leaves is added to a counter. The correct stage registers an error flag and an
+uncorrectable flag for each word, and the tx stage forms the drop and the
+count from them, so that neither reduction over eighteen words shares a cycle
+with the decoders.
 
 Crossbar
 --------
