@@ -105,5 +105,76 @@ reads +4.2 ps of setup and +3.2 ps of hold. Its cells and macros fill 53% of
 the core. Sign-off's slack check passed all 36 items (setup and hold in both
 modes at SS, TT and FF) and its electrical check all 13.
 
-Not run on P9 in this record: the rest of the sign-off checks, which the
-whole run of the partition covers, and flat timing with the top.
+Whole sign-off of P9
+--------------------
+
+``signoff run signoff/hop_port.toml`` on P9 took 37 minutes and passed 21
+checks, among them slack, electrical, corners, parasitics, DRC, LVS,
+equivalence, crossings, routing, placement and grid. It failed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Report line
+     - Cause and fix
+   * - structure
+     - 9 undriven pins and 9 nets with drivers that can fight, at
+       ``scan_en`` and ``scan_in``
+     - the port buffers of the scan ports gave the port's name to the inner
+       net; the net on the pin keeps it now (P10 passes)
+   * - ir
+     - ``drop/VDD: 2.9427 % (at most 0.5)``, ``drop/VSS: 3.3351 %``, at the
+       wheel register files
+     - the core's M5 straps crossed each register file at one or two points
+       a net; the macro grid now adds its own (P10: 1.25% and 1.60%, open)
+   * - bench, coverage, gatesim, mutants
+     - runs test=reset_core and test=registers fail
+     - listed in signoff/pending with their cases
+   * - record
+     - no row in runs/signoff.csv
+     - a run with ``--record`` writes it
+
+Scan enable slew (P10 to P12)
+-----------------------------
+
+P10 and P11 failed the electrical check on the scan enable's tree::
+
+    fail slew/func/SS: 7 pins over; worst load_slew28181/A 0.3581 ns (at most 0.32)
+
+The functional constraints hold ``scan_en`` at 0, so the repairs of the
+global-route stage passed its tree by, and routing slowed its leaves. A slew
+margin of 20% brought it only to 0.333 ns (P11). P12 repairs the global
+routes with ``scan_en`` free and holds it again afterwards, and passes the
+structure, electrical and slack checks (13 of 13, 36 of 36).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup SS
+     - Hold FF
+     - Electrical
+     - IR (VDD, VSS)
+   * - P10
+     - scan port net names, macro grid M5 straps
+     - pass
+     - pass
+     - slew 0.358 ns
+     - 1.25%, 1.60%
+   * - P11
+     - slew margin of 20%
+     - pass
+     - pass
+     - slew 0.333 ns
+     - 
+   * - P12
+     - scan enable free for the global-route repairs
+     - pass
+     - pass
+     - pass
+     - 
+
+Not run on P10 to P12 in this record: flat timing with the top, and IR on
+P11 and P12, whose grid is that of P10.

@@ -120,6 +120,36 @@ SRAM views and is an estimate.
      - 0
      - 10,268 (53%)
      - partition routing record
+   * - P10
+     - hop_port
+     - detailed route, GDS, views
+     - pass (sign-off)
+     - 0
+     - pass (sign-off)
+     - none over raw
+     - 0
+     - 
+     - partition routing record
+   * - P11
+     - hop_port
+     - detailed route, GDS, views
+     - pass (sign-off)
+     - 0
+     - pass (sign-off)
+     - none over raw
+     - 0
+     - 
+     - partition routing record
+   * - P12
+     - hop_port
+     - detailed route, GDS, views
+     - pass (sign-off)
+     - 0
+     - pass (sign-off)
+     - none over raw
+     - 0
+     - 
+     - partition routing record
    * - T2
      - hop_retimer
      - placement, views of the first routed partition
