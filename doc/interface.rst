@@ -148,8 +148,9 @@ the partitions, behind a port buffer at the top).
 After ``rst_n`` falls, ``eject_valid`` is low from the third ``clk`` edge and
 ``tx_valid`` from the fourth, because each partition takes a registered copy
 of the synchronized reset. Both stay low until a flit leaves after the block
-is ready. ``reg_ack`` falls within three ``mgmt_clk`` edges of either reset
-and stays low while it is asserted.
+is ready. ``reg_ack`` falls within four ``mgmt_clk`` edges of a core reset
+and within three of a management reset, and stays low while either is
+asserted.
 
 Register port
 -------------
@@ -158,9 +159,10 @@ Register port
 returns zero, and a write to it, or to a read-only register, is ignored. Every
 register reads zero in the bits that are not listed. An access completes with
 ``reg_ack`` whatever its address. For a write, ``reg_rdata`` gives the
-top register's value before the write, and zero for a partition register. ``reg_ack`` rises at the fourth
-``mgmt_clk`` edge after the edge that samples ``reg_req``, for top and
-partition registers alike, when the block is ready and idle.
+top register's value before the write, and zero for a partition register.
+When the block is ready and idle, ``reg_ack`` rises at the third ``mgmt_clk``
+edge after the edge that samples ``reg_req`` for a top register, and at the
+fourth for a partition register.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -356,10 +358,12 @@ Where requests meet
    * - Register access during a core reset
      - No acknowledge until the block is ready. The access is then performed.
    * - A new request after a core reset has cut an acknowledged access
-     - The cut access is repeated once the block is ready, with a second
-       ``reg_ack`` only if ``reg_req`` is still high. The new request waits
-       for that repeat and is then performed and acknowledged with its own
-       ``reg_rdata``.
+     - If ``reg_req`` was still high when ``reg_ack`` fell, the cut access is
+       repeated once the block is ready, with a second ``reg_ack`` only if
+       ``reg_req`` is still high then. If ``reg_req`` fell while ``reg_ack``
+       was high, the access is complete and is not repeated. The new request
+       waits for any repeat and is then performed and acknowledged with its
+       own ``reg_rdata``.
    * - Register access during a management reset
      - ``reg_ack`` stays low. An access that was open at the reset may or may
        not take effect.

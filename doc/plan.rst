@@ -452,9 +452,9 @@ The request is carried into ``clk`` as a level through a two-flop
 synchronizer, with the address and data held in ``mgmt_clk`` registers, and
 the acknowledge comes back the same way with the read data held in ``clk``
 registers. Each side takes the held data only after its synchronizer shows the
-level, so the data is stable when it is sampled. An access is acknowledged at
-the fourth ``mgmt_clk`` edge after the one that samples ``reg_req``, for a
-partition register too. The management side never raises ``reg_ack`` while
+level, so the data is stable when it is sampled. On an idle port an access
+to a top register is acknowledged at the third ``mgmt_clk`` edge after the
+one that samples ``reg_req``, and one to a partition register at the fourth. The management side never raises ``reg_ack`` while
 ``reg_req`` is low. The port never waits on traffic: table and ledger accesses are
 started by a register write and complete later, shown by a busy bit.
 
@@ -518,11 +518,13 @@ A core reset alone, while ``mgmt_clk`` keeps running:
 - A register request that is open stays unacknowledged until the block is
   ready, and is then performed. If it had already been performed before the
   reset, the reset has undone its effect, and it is performed once more.
-- If ``reg_ack`` was already high, it falls about three ``mgmt_clk`` cycles
-  after the reset starts. A master that keeps ``reg_req`` high then gets the
-  access repeated and acknowledged again after the block is ready. A master
-  that drops ``reg_req`` during the reset gets the access repeated without a
-  second ``reg_ack``. A new request waits until that repeat has been
+- If ``reg_ack`` was already high, it falls within four ``mgmt_clk`` edges
+  after the reset starts. A master that still holds ``reg_req`` when
+  ``reg_ack`` falls gets the access repeated after the block is ready, with a
+  second ``reg_ack`` if it keeps ``reg_req`` high and none if it drops it
+  during the reset. A master that drops ``reg_req`` while ``reg_ack`` is
+  still high has completed the access, and the reset clears its effect like
+  that of any earlier access. A new request waits until any repeat has been
   performed, and is then performed and acknowledged with its own data.
 
 Management reset
