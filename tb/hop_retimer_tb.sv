@@ -111,7 +111,8 @@ module hop_retimer_tb;
   bit ack_at_core_reset;
   int eject_cut;
   logic test_mode_next;
-  bit held_at_core_reset;
+  bit ack_cut;
+  bit held_when_cut;
   event core_released;
 
   // management side state
@@ -214,6 +215,12 @@ module hop_retimer_tb;
     if (earlier) return "before the reset";
     if (during) return "during the reset";
     return "after the reset";
+  endfunction
+
+  function automatic string cut_text(bit cut, bit held);
+    if (!cut) return "reg_ack not cut by the reset";
+    if (held) return "reg_ack cut with reg_req high";
+    return "reg_ack cut after reg_req fell";
   endfunction
 
   function automatic string access_kind(bit write);
@@ -329,7 +336,8 @@ module hop_retimer_tb;
       core_reset_mgmt_edges = 0;
       ack_at_core_reset = (reg_ack === 1'b1);
       eject_cut = (test_mode === 1'b1) ? 1 : 3;
-      held_at_core_reset = (reg_ack === 1'b1) && (reg_req === 1'b1);
+      ack_cut = 0;
+      held_when_cut = 0;
       $display("INFO cycle %0d: core reset asserted for %0d cycles", cycle, core_reset_left);
     end else if (core_reset_active) begin
       core_reset_left--;
@@ -436,6 +444,12 @@ module hop_retimer_tb;
     if (core_reset_active && ack_at_core_reset && reg_ack === 1'b0) begin
       $display("INFO cycle %0d: reg_ack fell at mgmt_clk edge %0d of the core reset", cycle, core_reset_mgmt_edges);
       ack_at_core_reset = 0;
+    end
+
+    // a cut access is repeated only if the edge that drops reg_ack still samples reg_req high
+    if (core_reset_active && previous_ack === 1'b1 && reg_ack === 1'b0) begin
+      ack_cut = 1;
+      held_when_cut = (request_seen === 1'b1);
     end
     exempt = mgmt_reset_active || mgmt_settle > 0 || core_reset_active || cycle < 8;
     if (mgmt_settle > 0) mgmt_settle--;
@@ -668,8 +682,9 @@ module hop_retimer_tb;
         fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h (mask 0x%08h)", addr, value, expected, mask));
     endtask
 
-    // an access to an idle port, acknowledged at the fourth mgmt_clk edge after the one that samples
-    // reg_req, and for a write the old value of a top register or zero for a partition register
+    // an access to an idle port, acknowledged at the third mgmt_clk edge after the one that samples
+    // reg_req for a top register and at the fourth for a partition register, and for a write the old
+    // value of a top register or zero for a partition register
     task timed_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata);
       logic [31:0] value;
       logic [31:0] expected;
@@ -677,6 +692,8 @@ module hop_retimer_tb;
       bit completed;
       int link;
       int offset;
+      int edges;
+      edges = model.is_port_addr(addr, link, offset) ? 4 : 3;
       expected = model.read_expect(addr);
       mask = model.read_mask(addr);
       if (write && model.is_port_addr(addr, link, offset)) begin
@@ -686,9 +703,9 @@ module hop_retimer_tb;
       repeat (4) @(negedge mgmt_clk);
       access_now = 1;
       reg_access(write, addr, wdata, value, completed);
-      if (ack_edges != 4)
-        fail($sformatf("%s of 0x%04h acknowledged %0d mgmt_clk edges after reg_req was sampled", access_kind(write),
-                       addr, ack_edges));
+      if (ack_edges != edges)
+        fail($sformatf("%s of 0x%04h acknowledged %0d mgmt_clk edges after reg_req was sampled, expected %0d",
+                       access_kind(write), addr, ack_edges, edges));
       if ((value & mask) !== (expected & mask))
         fail($sformatf("%s of 0x%04h gives reg_rdata 0x%08h, expected 0x%08h", access_kind(write), addr, value,
                        expected));
@@ -870,7 +887,7 @@ module hop_retimer_tb;
       int s_route_a;
       int s_route_b;
       int s_unwritten;
-      int late_waits [12];
+      int late_waits [13];
       int early_waits [15];
       int links [3];
       int outs [3];
@@ -885,7 +902,8 @@ module hop_retimer_tb;
       s_route_a = 10'h1B5;
       s_route_b = 10'h0C6;
       s_unwritten = 10'h155;
-      late_waits = '{-1, -2, -63, -64, -65, -128, -129, -246, -1000, 32'h8000_0000, 32'h8000_0001, 32'hFFFF_0000};
+      late_waits = '{-1, -2, -63, -64, -65, -128, -129, -246, -1000, 32'h8000_0000, 32'h8000_0001, 32'hFFFF_0000,
+                    32'hFF06_B065};
       early_waits = '{62, 63, 64, 65, 127, 128, 129, 255, 256, 266, 317, 1000, 32'h0000_FFFF, 32'h0100_0000,
                       32'h7FFF_FFFF};
       junk_when_idle = 1;
@@ -1377,11 +1395,11 @@ module hop_retimer_tb;
       check_counters();
     endtask
 
-    // an acknowledge that crosses in the first cycles of the reset leaves either outcome
+    // a write acknowledged before the reset or in its first edges is repeated only if reg_req was still
+    // high when the reset dropped reg_ack, else the reset clears it
     task write_then_reset(input logic [15:0] addr, input logic [31:0] value, input int delay, input int length);
       bit applied;
-      bit either;
-      logic [31:0] seen;
+      string acknowledge;
       fork
         reg_write_op(addr, value, applied);
         begin
@@ -1389,22 +1407,12 @@ module hop_retimer_tb;
           request_core_reset(length);
         end
       join
-      either = ack_in_reset;
-      $display("INFO reset sweep: write of 0x%04h, reset %0d cycles in, acknowledge %s, reg_req %s at the reset",
-               addr, delay, ack_text(ack_resets != core_reset_total, ack_in_reset),
-               held_at_core_reset ? "held" : "not held");
+      acknowledge = ack_text(ack_resets != core_reset_total, ack_in_reset);
       wait_ready();
-
-      // reg_ack and reg_req were both high as the reset started, so the write is repeated
-      if (!either && ack_resets != core_reset_total && held_at_core_reset) model.write(addr, value);
-      if (!either) begin
-        reg_check(addr);
-        return;
-      end
-      reg_rd(addr, seen);
-      if (seen === value) model.write(addr, value);
-      else if (seen !== model.read_expect(addr))
-        fail($sformatf("register 0x%04h reads 0x%08h after a write of 0x%08h cut by a core reset", addr, seen, value));
+      $display("INFO reset sweep: write of 0x%04h, reset %0d cycles in, acknowledge %s, %s", addr, delay, acknowledge,
+               cut_text(ack_cut, held_when_cut));
+      if (!applied && ack_cut && held_when_cut) model.write(addr, value);
+      reg_check(addr);
     endtask
 
     // a read cut by a core reset returns the old value or, once performed after the reset, the cleared one
@@ -1437,7 +1445,7 @@ module hop_retimer_tb;
 
     // a master that keeps reg_req high after reg_ack while a core reset cuts the access
     // drop 0 holds it for the repeat's acknowledge, 1 drops it once reg_ack has fallen, and 2 drops it
-    // as soon as the reset has started, while reg_ack is still high
+    // as soon as the reset has started, while reg_ack is still high, which completes the access
     task cut_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata, input int drop,
                     output logic [31:0] first_rdata, output logic [31:0] second_rdata);
       int waited;
@@ -1469,10 +1477,17 @@ module hop_retimer_tb;
       while (!core_reset_active) @(posedge clk);
       if (drop == 2) begin
         master_req = 1'b0;
+        @(negedge mgmt_clk);
+        while (reg_ack !== 1'b0) @(negedge mgmt_clk);
+        if (request_seen !== 1'b0)
+          fail($sformatf("%s of 0x%04h: reg_req was not dropped while reg_ack was high", access_kind(write), addr));
         return;
       end
       @(negedge mgmt_clk);
       while (reg_ack !== 1'b0) @(negedge mgmt_clk);
+      if (request_seen !== 1'b1)
+        fail($sformatf("%s of 0x%04h: reg_req was not high when the core reset dropped reg_ack", access_kind(write),
+                       addr));
       if (drop == 1) begin
         master_req = 1'b0;
         return;
@@ -1580,13 +1595,22 @@ module hop_retimer_tb;
       model.write(LEDGER_HI_ADDR, 32'h0F1E_2D3C);
       reg_check(LEDGER_HI_ADDR);
 
-      // reg_req dropped before reg_ack has fallen is still a drop during the reset
+      // reg_req dropped while reg_ack is still high completes the access, and the reset clears it
       cut_access(1'b1, LEDGER_LO_ADDR, 32'h4B4B_B4B4, 2, first, second);
       @(core_released);
       wait_cycles(200);
       wait_ready();
-      model.write(LEDGER_LO_ADDR, 32'h4B4B_B4B4);
-      reg_check(LEDGER_LO_ADDR);
+      reg_expect(LEDGER_LO_ADDR, 32'h0, 32'hFFFF_FFFF);
+
+      // the same for a partition register, with a new request raised during the reset
+      cut_access(1'b1, part_addr(XM, TABLE_DATA), 32'h3C3C_A5A5, 2, first, second);
+      expect_rdata("write of a partition register before a core reset", first, 32'h0000_0000);
+      reg_access(1'b0, part_addr(XM, TABLE_DATA), '0, value, completed);
+      if (ack_in_reset) fail("request raised during a core reset acknowledged before the reset ended");
+      expect_rdata("read of a partition register after its write was completed and cleared by a core reset", value,
+                   32'h0000_0000);
+      wait_ready();
+      reg_check(part_addr(XM, TABLE_DATA));
     endtask
 
     // a reset shorter than the table sweep leaves the block out of service until the sweep ends
@@ -2099,7 +2123,8 @@ module hop_retimer_tb;
     core_reset_total = 1;
     core_reset_mgmt_edges = 0;
     ack_at_core_reset = 0;
-    held_at_core_reset = 0;
+    ack_cut = 0;
+    held_when_cut = 0;
     mgmt_reset_request = 0;
     mgmt_reset_left = 8;
     mgmt_reset_active = 1;

@@ -29,8 +29,9 @@ module hop_register_mgmt (
 
   // handshake
   // a new request waits until the core side has dropped the previous acknowledge
-  // an acknowledge that falls while reg_ack is high comes from a core reset,
-  // and the request is held for its repeat
+  // an acknowledge that falls while reg_ack and reg_req are high comes from a
+  // core reset, and the request is held for its repeat; a request whose
+  // reg_req falls while reg_ack is high is complete and closes at once
   // a request that reg_req leaves before its reg_ack is abandoned: its repeat
   // still runs on the core side and closes without reg_ack, and a new request
   // waits for that, so that it never takes an answer that is not its own
@@ -40,7 +41,7 @@ module hop_register_mgmt (
   logic abandoned;
 
   assign request_taken = reg_req && !request_level && !reg_ack && !acknowledge_seen;
-  assign request_closed = request_level && acknowledge_seen && (!reg_req || abandoned);
+  assign request_closed = request_level && ((reg_ack && !reg_req) || (abandoned && acknowledge_seen));
   assign answer_taken = request_level && !reg_ack && acknowledge_seen && reg_req && !abandoned;
 
   always_ff @(posedge mgmt_clk) begin
