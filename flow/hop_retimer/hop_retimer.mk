@@ -10,7 +10,9 @@ HOP_RETIMER_RESULTS := $(HOP_RETIMER)/orfs/results/asap7/hop_retimer/base
 # the partition enters as its views: LEF for the floorplan, Liberty for
 # synthesis and timing
 HOP_RETIMER_VIEWS ?= $(BUILD)/hop_port/views
-HOP_RETIMER_ABSTRACT := $(addprefix $(HOP_RETIMER_VIEWS)/,hop_port.lef hop_port_slow.lib hop_port_fast.lib)
+# the typical view is read by sign-off alone, but it is built with the rest
+HOP_RETIMER_ABSTRACT := $(addprefix $(HOP_RETIMER_VIEWS)/,hop_port.lef hop_port_slow.lib hop_port_typical.lib \
+  hop_port_fast.lib)
 
 HOP_RETIMER_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(HOP_RETIMER_CONFIG)) WORK_HOME=$(abspath $(HOP_RETIMER)/orfs) \

@@ -83,7 +83,9 @@ proc stitch_domain {cells first count} {
 # spares
 # the ledger saturation bit lands in the ledger and register logic, so
 # clusters stand closer there
-place_spare_clusters 0.025 30.0 {u_ledger.* u_registers.* u_register_core.*} 15.0
+# clusters are spaced for 27 um, under the 30 um target, because
+# legalization and repair move flops after them (30.2 um in a clean build)
+place_spare_clusters 0.025 27.0 {u_ledger.* u_registers.* u_register_core.*} 15.0
 
 # scan chains
 # ports 32 to 38 take the core clock's registers and port 39 those of the

@@ -121,8 +121,13 @@ proc place_spare_clusters {share reach dense_patterns dense_reach} {
 
   set cluster 0
   set created 0
+  # a cluster's cells all start at its place, so a place beside the die edge
+  # is moved in far enough for them to lie inside before legalization
+  lassign [die_box] die_left die_bottom die_right die_top
   foreach place $places {
     lassign $place x y
+    set x [expr {min(max($x, $die_left + 3.0), $die_right - 3.0)}]
+    set y [expr {min(max($y, $die_bottom + 3.0), $die_top - 3.0)}]
     set location [list [dbu $x] [dbu $y]]
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] "spare_${cluster}_tie"]
     set low [odb::dbNet_create $block "spare_${cluster}_low"]
