@@ -175,6 +175,29 @@ structure, electrical and slack checks (13 of 13, 36 of 36).
      - pass
      - pass
      - 
+   * - P13
+     - spare clusters for 27 um
+     - pass
+     - pass
+     - pass
+     - 
 
-Not run on P10 to P12 in this record: flat timing with the top, and IR on
-P11 and P12, whose grid is that of P10.
+The whole sign-off of P12 (58 minutes at six cores, with ``--record``,
+which wrote ``runs/signoff.csv``) passed 22 checks. Coverage and the
+gate-level runs failed, and the bench stood open, on two bench runs that the
+register-port fix of the next commit closed; the IR drop stood open as
+listed.
+
+Spare clusters (P13)
+--------------------
+
+A clean build of the top put one flop 30.2 um from its nearest spare
+cluster, as legalization and repair move flops after the clusters stand.
+Both levels now space their clusters for 27 um. In the partition a cluster
+then started just outside the die edge and stopped the report's global
+route (GRT-0076), so a place beside the edge is moved in by 3 um. P13 has
+its farthest flop at 26.2 um with 2.83% of the cell area in spares, and
+passes sign-off's structure, electrical and slack checks.
+
+Not run on P10 to P13 in this record: flat timing with the top, and IR on
+P11 to P13, whose grid is that of P10.

@@ -150,6 +150,16 @@ SRAM views and is an estimate.
      - 0
      - 
      - partition routing record
+   * - P13
+     - hop_port
+     - detailed route, GDS, views
+     - pass (sign-off)
+     - 0
+     - pass (sign-off)
+     - none over raw
+     - 0
+     - 
+     - partition routing record
    * - T2
      - hop_retimer
      - placement, views of the first routed partition
