@@ -53,11 +53,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# function: sources, bench and mutants
+# function: sources, bench, mutants and coverage
 ci-function-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-$*
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # the flow at full size, as far as each level goes
 ci-flow-hop_port: route-hop_port

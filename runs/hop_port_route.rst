@@ -199,5 +199,9 @@ route (GRT-0076), so a place beside the edge is moved in by 3 um. P13 has
 its farthest flop at 26.2 um with 2.83% of the cell area in spares, and
 passes sign-off's structure, electrical and slack checks.
 
+The whole sign-off of P13 (55 minutes at six cores) passed 27 checks and
+ended ``SIGNOFF OPEN hop_port (not signed off): 27 passed; open: ir``, with
+setup slack +14.9 ps and hold slack +2.9 ps over 65,922 timed endpoints.
+
 Not run on P10 to P13 in this record: flat timing with the top, and IR on
 P11 to P13, whose grid is that of P10.
