@@ -109,33 +109,59 @@ proc edge_columns {layer_name edge low high} {
   return $free
 }
 
-# ports spread evenly over a stretch of the north or south edge, alternating
-# between the layers given, bit 0 at the west end
+# ports spread evenly over a stretch of the north or south edge, bit 0 at
+# the west end
+# Each layer takes a share of the ports in proportion to its free tracks and
+# spreads them evenly over those tracks. Spread over the tracks of all layers
+# sorted together, two pins often came on neighbouring M5 tracks, where the
+# router found no room for their vias and left inject and eject nets open
+# (run T27).
 proc place_row {bterms layers edge low high} {
   global used_columns
   set count [llength $bterms]
   if {$count == 0} {
     error "pins: nothing to place on the $edge edge"
   }
-  set slots {}
+  set free_total 0
   foreach layer_name $layers {
-    foreach x [edge_columns $layer_name $edge $low $high] {
-      lappend slots [list $x $layer_name]
+    set free($layer_name) [edge_columns $layer_name $edge $low $high]
+    incr free_total [llength $free($layer_name)]
+  }
+  if {$free_total < 2 * $count} {
+    error "pins: $count pins on the $edge edge from $low to $high, $free_total free tracks"
+  }
+
+  set slots {}
+  set placed 0
+  foreach layer_name $layers {
+    set tracks $free($layer_name)
+    if {$layer_name eq [lindex $layers end]} {
+      set share [expr {$count - $placed}]
+    } else {
+      set share [expr {int(round(double($count) * [llength $tracks] / $free_total))}]
     }
+    if {$share == 0} {
+      continue
+    }
+    set step [expr {double([llength $tracks]) / $share}]
+    if {$step < 2.0} {
+      error "pins: $share pins on [llength $tracks] $layer_name tracks of the $edge edge"
+    }
+    for {set index 0} {$index < $share} {incr index} {
+      lappend slots [list [lindex $tracks [expr {int(($index + 0.5) * $step)}]] $layer_name]
+    }
+    incr placed $share
   }
   set slots [lsort -integer -index 0 $slots]
-  if {[llength $slots] < $count} {
-    error "pins: $count pins on the $edge edge from $low to $high, [llength $slots] free tracks"
-  }
+
   lassign [die_box] die_left die_bottom die_right die_top
   set y [expr {$edge eq "bottom" ? $die_bottom : $die_top}]
-  set step [expr {double([llength $slots]) / $count}]
   for {set bit 0} {$bit < $count} {incr bit} {
-    lassign [lindex $slots [expr {int(($bit + 0.5) * $step)}]] x layer_name
+    lassign [lindex $slots $bit] x layer_name
     lappend used_columns([list $layer_name $edge]) $x
     place_pin -pin_name [[lindex $bterms $bit] getName] -layer $layer_name -location [list [um $x] $y]
   }
-  puts [format "pins: %4d on the %s edge from %.2f to %.2f um" $count $edge $low $high]
+  puts [format "pins: %4d on the %s edge from %.2f to %.2f um, %d free tracks" $count $edge $low $high $free_total]
 }
 
 set middle_left $die_right
