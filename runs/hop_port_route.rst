@@ -434,3 +434,53 @@ slack check passes at every corner (+10.3 ps). The VSS miss sits at two
 clock leaf buffers stacked at a row end beside a register file; the
 register files still draw 8.85 mW each in the analysis, against the
 specification's 1.1 mW. The partition's whole sign-off was not run on P22.
+
+P24: memory clock buffers on the straps
+---------------------------------------
+
+The VSS miss of P22 and P23 sat at ``clkbuf_leaf_67`` and ``clkbuf_leaf_68``
+(BUFx8), each driving the clock pin of one register file, at the end of a
+channel row 1.4 um of M1 and M2 rail from the nearest M5 pair. The strap
+node itself was at 1.9 mV and the rail added 2.6 mV. P24 moves every buffer
+whose loads are memory clock pins alone (83 of them) after the clock tree,
+so that its centre sits between the two straps of the nearest VSS and VDD
+pair within 3 um, and the detailed placement that follows legalizes it. A
+first try that took every buffer driving memory pins of any kind (159,
+data inputs too) was stopped before the route, and the rule was narrowed to
+clock pins.
+
+The whole sign-off of P24 (``signoff run signoff/hop_port.toml``, six
+cores, with ``--record``)::
+
+    PASS  slack        36 of 36 items passed, 429 s
+    PASS  electrical   13 of 13 items passed, 425 s
+    FAIL  ir           2 of 3 items passed, 1833 s
+        fail pending/drop/VSS: nothing fails under the pending row hop_port:ir:drop/VSS: remove the row
+    SIGNOFF FAIL hop_port (not signed off): 26 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The IR analysis reads 0.38% (2.65 mV) on VDD and 0.47% (3.27 mV) on VSS. With
+the pending row removed, a second whole run on the same layout ends::
+
+    PASS  ir           2 of 2 items passed, 1392 s
+    PASS  drc          3 of 3 items passed, 2027 s
+    PASS  mutants      2 of 2 items passed, 2229 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hop_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+This is the partition's first whole sign-off to pass. The project's own
+checks on P24 pass too (flat timing in both modes at both corners, +7.3 ps
+setup and +20.3 ps hold at SS, +7.2 ps hold at FF; port register clocks
+within +16.5 ps of the mean; scan shift through 8 chains of 13,190 flops;
+SLVT 15.8%; spare cells 2.64%, farthest flop 26.9 um), except utilization,
+53.7% against 62%, which stays open.
+
+=========  ==========  ==========  ================  ================
+Run        VDD drop    VSS drop    setup (sign-off)  hold (sign-off)
+=========  ==========  ==========  ================  ================
+P23        0.38%       0.64%       +10.3 ps          +4.7 ps
+P24        0.38%       0.47%       +10.1 ps          +5.4 ps
+=========  ==========  ==========  ================  ================
+
+The final report of P24 reads +5.3 ps of setup and +5.3 ps of hold with no
+router violation. Its wire length is 1,209,020 um against 1,164,650 um in
+the last recorded run, so ``runs/signoff.csv`` was renewed from this run.
