@@ -61,7 +61,7 @@ TOP_FINAL ?= $(HOP_RETIMER)
 PARTITION_COPIES := u_port_xm u_port_xp u_port_ym u_port_yp
 
 .PHONY: check-scan-hop_port check-scan-hop_retimer check-timing-hop_port check-timing-hop_retimer
-.PHONY: check-clocks-hop_port check-clocks-hop_retimer check-ir check-final-floorplan-hop_port check-final-floorplan-hop_retimer
+.PHONY: check-clocks-hop_port check-clocks-hop_retimer check-ir check-drc-hop_retimer check-final-floorplan-hop_port check-final-floorplan-hop_retimer
 
 # $(1) runs into the log $(2) and sets status; a run that ends without a
 # PASS or FAIL line has failed
@@ -211,6 +211,25 @@ $(ROUTED)/bad/ir.json: $(IR_BAD_FROM)
 	@mkdir -p $(@D)
 	sed -e 's/"name": *"hop_port"/"name": "bad_top"/' \
 	  -e 's/\("text": *"\)[-0-9.e+]* %/\12.9 %/g' $< > $@
+
+# markers of the top's DRC run on the memory macros inside the partition
+# copies, which that run does not draw as their pins
+# a bad input: make build/checks/routed/bad/drc_violations.txt, then
+# make check-drc-hop_retimer DRC_VIOLATIONS=build/checks/routed/bad/drc_violations.txt
+DRC_VIOLATIONS ?= $(BUILD)/signoff/hop_retimer$(IR_REVISION)/drc/violations.txt
+DRC_RULES ?= M4.W.3
+
+check-drc-hop_retimer:
+	@mkdir -p $(ROUTED)
+	@export DRC_LEVEL=hop_retimer DRC_RULES=$(DRC_RULES) DRC_VIOLATIONS=$(DRC_VIOLATIONS) \
+	  DRC_TOP_DEF=$(TOP_FINAL)/final.def DRC_PORT_ODB=$(PORT_FINAL)/final.odb; \
+	$(call routed_check,$(PNR) checks/drc_nested.tcl,$(ROUTED)/drc$(IR_REVISION).log,drc hop_retimer); \
+	exit $$status
+
+# one marker moved to the middle of the die, among the top's own cells
+$(ROUTED)/bad/drc_violations.txt: $(DRC_VIOLATIONS)
+	@mkdir -p $(@D)
+	awk 'BEGIN {split("$(DRC_RULES)", rules, ",")} $$1 == rules[1] && !done {print $$1, 302.0, 212.0, 302.0, 212.1; done = 1} {print}' $< > $@
 
 # the floorplan, scan, spare and threshold voltage targets held to the
 # routed layout, after the clock tree and repair have added their cells

@@ -24,7 +24,7 @@ SIGNOFF_CONFIGS ?= $(filter-out %.limits.toml,$(sort $(wildcard signoff/*.toml))
 # of the A0 RTL, so neither check is repeated on it,
 # and its spare share is expected to fall below the target
 SIGNOFF_CHECKS ?= check-xstate check-scan-hop_port check-scan-hop_retimer check-timing-hop_port check-timing-hop_retimer \
-  check-clocks-hop_port check-clocks-hop_retimer check-ir check-final-floorplan-hop_port check-final-floorplan-hop_retimer
+  check-clocks-hop_port check-clocks-hop_retimer check-ir check-drc-hop_retimer check-final-floorplan-hop_port check-final-floorplan-hop_retimer
 SIGNOFF_B0_CHECKS ?= $(filter-out check-xstate check-final-floorplan-%,$(SIGNOFF_CHECKS))
 SIGNOFF_B0_VARIABLES := PORT_FINAL=$(HOP_PORT_B0) TOP_FINAL=$(HOP_RETIMER_B0) IR_REVISION=_b0
 
