@@ -82,6 +82,11 @@ export POST_CTS_TCL = $(TOP_DIR)/post_clock.tcl
 # timing repair
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 25
+# sign-off's extraction read the long schedule count nets from the south
+# edge to the north partitions about 10 ps slower than the repair on routed
+# wires (run T28: -6.4 ps at sign-off where the flow read +3.5 ps), so that
+# repair aims 15 ps above the period
+export ROUTE_REPAIR_SETUP_MARGIN = 15
 # setup repair removed the buffers of some input ports, which hold repair
 # then could not mend and sign-off needs at every switching port (run P6)
 export SKIP_BUFFER_REMOVAL = 1
