@@ -451,3 +451,26 @@ held (B7), and so it does on T26 (B8). Neither B0 level had a whole
 sign-off run on these layouts. The
 spare-cell share of B0 is below the target by the spares taken, as the
 requirements allow.
+
+B0 on the A0 layouts of P24 and T28
+-----------------------------------
+
+The same scripts on the A0 partition of P24 (B9) take 48 spares and reroute
+77 nets. The flow's final report on extracted wires reads +5.3 ps of setup,
+and sign-off's slack and electrical checks pass, +10.1 ps setup and +4.8 ps
+hold at their worst, so the trim adder's miss of B5 (−32.1 ps) is gone on
+this placement. Why P24 leaves the adder more room than P23 was not traced;
+P24 differs from P23 in the place of the memory clock buffers and in the
+detailed placement that follows their move.
+
+With the B0 partition's views from B9, the B0 top on the A0 top of T28
+(B10) meets the minimum period at the partition clock pins, and misses
+setup at the register port's read data::
+
+    fail setup/func/SS: -0.020368 ns (at least 0), u_register_core.answer_data[33]$_DFFE_PP_/QN to u_register_core.held_read_data[1]$_DFFE_PP_/D; 4 of 38625 endpoints miss, by 0.02895 ns in all
+
+The path ends in ``spare_80_25`` (OR2x2, 33 ps), the gate that joins the
+sticky bit to the read data of status bit 1, behind a chain of RVT gates
+of the read multiplexer. The A0 top was then rebuilt as T29, with more
+setup margin in its routed repair, and the B0 top was not rebuilt on it.
+Only ``--only slack`` (B10) and ``--only slack,electrical`` (B9) were run.

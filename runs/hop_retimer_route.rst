@@ -417,3 +417,96 @@ The run's later checks::
 The clocks and exceptions audit finished for the first time, and both checks
 pass every item of their own; their pending rows were removed. DRC was not
 run.
+
+T27 and T28: north-edge pins
+----------------------------
+
+T27 built the top on the partition of P24 from the committed scripts. Its
+detailed route did not close at the north edge, where the inject and eject
+pins stand::
+
+    Violations left: 42 Tie, 8 Open.
+      10 at ( 295.39 423.45 ) - ( 296.50 423.47 ): more nets than tracks
+      8 at ( 293.90 423.47 ) - ( 294.91 423.47 ): more nets than tracks
+    [WARNING DRT-9910] 50 violations are left after 21 rounds; this layout does not close.
+
+Every repair round on routed wires then rerouted round those open nets and
+was undone for them (``violations of design rules, antennas, connections 3
+0 3``), and the flow stopped with ``Design has unrouted nets``. The pins of
+each row were spread over the free tracks of M5 and M7 sorted together, so
+two pins often came on neighbouring M5 tracks (``inject_flit[989]`` at
+294.336 um and ``inject_flit[990]`` at 294.384 um, one 48 nm pitch apart),
+with no room for a via beside either. T28 gives each layer a share of the
+pins by its free tracks and spreads them evenly over that layer alone, with
+at least two tracks a pin; the north rows have 2,944 free tracks for 1,091
+and 1,089 pins.
+
+T28 routes with no violation. Its repair rounds on routed wires were kept
+up to round 9, and the last round, which frees the scan enable for the slew
+and load limits, was kept as well::
+
+    [INFO RCX-0910] Routed: setup slack -126.829, total -2618.398, hold slack 8.703, pins at or over limits 6.
+    [INFO RCX-0911] Round 1 kept: setup slack -126.829, total -2618.398, hold slack 8.703, pins at or over limits 0.
+
+(the setup figure there includes the scan paths that the freed scan enable
+exposes). The final report reads +3.5 ps of setup and +8.7 ps of hold.
+
+======  ===================================  ==========  ========  =========
+Run     change                               setup       hold      router
+======  ===================================  ==========  ========  =========
+T26     (before, partition P23)              +4.3 ps     +18.1 ps  0
+T27     partition P24                        stopped on unrouted nets
+T28     pins spread by layer                 +3.5 ps     +8.7 ps   0
+======  ===================================  ==========  ========  =========
+
+Sign-off on T28
+---------------
+
+With the partition's whole run of P24 passing in the build folder, the
+top's run of every check but DRC (``signoff run --only``, six cores) took
+the partitions' power for the first time::
+
+    PASS  power        4 of 4 items passed, 1296 s
+        note: each hop_port counts with the 397.1 mW of its own run
+    OPEN  ir           0 of 2 items passed, 1961 s
+        fail drop/VDD: 5.5607 % (at most 2.5), 38.9 mV at u_port_ym (107.964, 106.803)
+        fail drop/VSS: 5.7694 % (at most 2.5), 40.4 mV at u_port_xp (497.724, 316.619)
+
+So the partitions' 0 W of T26 came from the partition's run in the build
+folder, which was then not a whole passing run, and not from a fault of the
+command. Of each partition's 397 mW, 354 mW is its 40 register files at
+8.85 mW each (Liberty power plus the limits' 1.1 mW), where the
+specification takes 1.1 mW each. The scan enable's last repair round was
+kept, and electrical passed with no slew pin over its limit. Slack failed::
+
+    fail setup/func/SS: -0.006352 ns (at least 0), sched_count[27] to u_port_xp/sched_count[27]; 5 of 38624 endpoints miss, by 0.009663 ns in all
+
+The five paths run from the schedule count pins on the south edge through
+seven BUFx2 and BUFx3 to the north partitions' count pins, 311 ps from pin
+to pin, where the flow's final report had read +3.5 ps for the worst path
+of the whole top. The run
+was stopped in its clock and exception audit once T29 had passed slack.
+Its first complete DRC run (525 of 2,623 windows, 70 minutes on eight
+cores) found one rule beyond those that stock blocks break::
+
+    FAIL  drc          3 of 4 items passed, 4214 s
+        fail rule/M4.W.3: 2287 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (534.10, 154.42) in hop_retimer, ...
+
+Every marker lies on a register file or table inside a partition copy
+(for example ``u_port_yp``'s ``u_wheel.g_way[0].g_slice[2].u_rf.u_macro``
+at 534.10, 154.42): the via landings of the partition's grid on their M4
+supply pins, 216 by 96 nm, where the kit's stripes are 96 nm high too. The
+partition's GDS holds those macros as empty cells, and the top's run draws
+only its own black boxes as their pins and leaves out the markers on them,
+which the partition's run does for its own. ``make check-drc-hop_retimer``
+holds every marker of the rule to such a nested macro and passes on this
+run; it fails on a copy with one marker moved into the middle column.
+
+T29: repair margin for sign-off's extraction
+--------------------------------------------
+
+T29 repeats T28 with the top's repair on routed wires aiming 15 ps above
+the period instead of 5 ps. Its rounds kept +15.2 ps, the scan enable's
+round was kept with no pin at or over a limit, and the final report reads
++10.8 ps of setup and +10.8 ps of hold with no router violation. Sign-off's
+slack and electrical checks on T29 pass (+8.3 ps setup, +11.8 ps hold).

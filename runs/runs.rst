@@ -430,6 +430,16 @@ SRAM views and is an estimate.
      - 0
      - 
      - partition routing record
+   * - P24
+     - hop_port
+     - GDS: memory clock buffers on the strap pairs; IR 0.38% VDD, 0.47% VSS; whole sign-off passes
+     - +5.3 (final report), +10.1 (sign-off)
+     - 0
+     - +5.3, +5.4 (sign-off)
+     - 9,910 tracks over derated capacity at global route, 5 edges short
+     - 0
+     - 10,414
+     - partition routing record
    * - T19
      - hop_retimer
      - detailed route, repair, GDS: strip supply, port buffers, partition clock buffers, scan_en free in repair (not kept); IR 3.80% VDD, 4.42% VSS (sign-off)
@@ -497,6 +507,46 @@ SRAM views and is an estimate.
      - 0
      - +18.3
      - complete
+     - 0
+     - 
+     - top routing record
+   * - T26
+     - hop_retimer
+     - GDS: scan outputs buffered (partition P23); sign-off every check but DRC
+     - +4.3 (final report), +2.2 (sign-off)
+     - 0
+     - +18.1, +17.5 (sign-off)
+     - complete
+     - 0
+     - 
+     - top routing record
+   * - T27
+     - hop_retimer
+     - detailed route (partition P24), stopped on unrouted nets at the north pins
+     - 
+     - 
+     - 
+     - complete
+     - 50 router
+     - 
+     - top routing record
+   * - T28
+     - hop_retimer
+     - GDS: north pins spread by layer (partition P24)
+     - +3.5 (final report)
+     - 0
+     - +8.7
+     - 4,303 tracks over derated capacity at global route, 578 edges short
+     - 0
+     - 
+     - top routing record
+   * - T29
+     - hop_retimer
+     - GDS: T28 with the repair on routed wires aiming 15 ps above the period; sign-off every check but DRC
+     - +10.8 (final report), +8.3 (sign-off)
+     - 0
+     - +10.8, +11.8 (sign-off)
+     - as T28
      - 0
      - 
      - top routing record
@@ -576,6 +626,26 @@ SRAM views and is an estimate.
      - +4.3 (flow, extracted); top paths pass at sign-off, partition pins' minimum period −45.3
      - 0
      - +18.1 (flow)
+     - 
+     - 0
+     - as A0
+     - B0 ECO record
+   * - B9
+     - hop_port B0
+     - ECO on the A0 layout of P24, detailed route, GDS, views
+     - +5.3 (flow, extracted), +10.1 (sign-off)
+     - 0
+     - +5.3 (flow), +4.8 (sign-off)
+     - 
+     - 0
+     - as A0
+     - B0 ECO record
+   * - B10
+     - hop_retimer B0
+     - ECO on the A0 layout of T28 with the port nets held, detailed route, GDS
+     - −20.4 (sign-off)
+     - 
+     - +11.8 (sign-off)
      - 
      - 0
      - as A0
