@@ -89,17 +89,19 @@ those of the top-level testbench, named by their plusargs.
      - medium
      - M7 straps at most 15 um apart over each partition land on every M6
        strap, and the partition's IR run takes its sources there.
-     - Partition IR figures (P22, P23) and top IR figures (T19, T26).
+     - Partition IR figures (P22 to P24) and top IR figures (T19 to T29).
    * - S1
      - The top IR run carries only the ledger macros' current, so M7 to M9
        can pass 2.5% while the partitions' 190 mW and more are not drawn.
      - high
      - The top run takes each hardened partition's power from the
        partition's own sign-off run, its default for a hardened block. The
-       top's runs of T19 and T26 gave each partition 0 W, from its Liberty
-       view, even with the partition's own run on its current layout in the
-       build folder, so the finding stands open.
-     - Top IR runs of T19 and T26 (open, in the sign-off pending list).
+       top's runs of T19 and T26 gave each partition 0 W, while the
+       partition's run in the build folder was no whole passing run. With
+       the whole passing run of P24 there, T28 and T29 count each
+       partition with its 397 mW.
+     - Top IR runs of T28 and T29 (the drop is open, in the sign-off
+       pending list).
    * - S2
      - An early flit whose true wait is far above the 8-bit range wraps to a
        legal wait and leaves 256 cycles early, uncounted.

@@ -843,8 +843,13 @@ Top pins
 
 A link pin lies on the die edge level with the partition pin that it feeds,
 on the same layer, so that its wire crosses the strip straight. North and
-south pins are spread evenly over free tracks, clear of the supply straps. The
-top routes on M2 to M7, and M8 and M9 carry only the supply.
+south pins are spread evenly over free tracks, clear of the supply straps.
+Where a row uses M5 and M7, each layer takes a share of the pins in
+proportion to its free tracks and spreads them over its own tracks, so that
+no two pins of a layer stand on neighbouring tracks (at 48 nm apart on M5,
+the router found no room for their vias and left inject and eject nets open
+in run T27). The north rows have 2,944 free tracks for 1,091 and 1,089
+pins. The top routes on M2 to M7, and M8 and M9 carry only the supply.
 
 Sensor keep-out
 ~~~~~~~~~~~~~~~
@@ -1069,7 +1074,11 @@ straps a net.
 The M5 pairs stand every 2.7 um. At 5.4 um the clock leaf buffers at the
 ends of rows beside the register files were up to 5.4 um of rail from a
 strap, and the partition's drop was 0.97% on VDD and 1.08% on VSS (P18).
-At 2.7 um it is 0.38% and 0.64% (P22 and P23).
+At 2.7 um it is 0.38% and 0.64% (P22 and P23). The VSS miss of P23 sat at
+two leaf buffers of register file clocks at a row end, 1.4 um of rail from
+the pair. After the clock tree is built, every buffer that drives memory
+clock pins alone is moved onto the nearest strap pair within 3 um, and the
+drop is 0.38% and 0.47% (P24).
 
 The register files and tables have their supply pins on M4. Their grid,
 with a halo of 1 um, connects M4 to M5 and M5 to M6. At a width of 0.216 um
@@ -1217,7 +1226,10 @@ analysis lifted, because its slew is held to the limit in both modes. The
 repair on routed wires holds ``scan_en`` like the functional constraints and
 lifts it for a last round of slew and load repair alone, since with the
 enable free its rounds spent themselves on scan paths, which only shift mode
-times (run T19).
+times (run T19). At the top that repair aims 15 ps above the period, since
+sign-off's extraction read the long schedule count nets from the south edge
+to the north partitions about 10 ps slower than the flow (run T28); the
+partition's aims 5 ps above it.
 
 .. list-table::
    :header-rows: 1
