@@ -351,7 +351,7 @@ Run     change                                         setup       hold
 T17     (before)                                       +5.0 ps     +10.2 ps
 T19     all four changes, scan_en free in repair       −92.8 ps    +17.3 ps
 T20     T19 without partition clock buffers            −119.7 ps   +8.6 ps
-T21     scan_en free in a last round only              rounds undone
+T21     scan_en free in a last round only              undone      undone
 T22     no M5 and no rows in the ledger channels       −89.2 ps    +16.8 ps
 T23     keep-out margin 6 um, rounds for any gain      +10.0 ps    +16.9 ps
 ======  =============================================  ==========  ========
@@ -455,7 +455,7 @@ exposes). The final report reads +3.5 ps of setup and +8.7 ps of hold.
 Run     change                               setup       hold      router
 ======  ===================================  ==========  ========  =========
 T26     (before, partition P23)              +4.3 ps     +18.1 ps  0
-T27     partition P24                        stopped on unrouted nets
+T27     partition P24                        stopped     stopped   50
 T28     pins spread by layer                 +3.5 ps     +8.7 ps   0
 ======  ===================================  ==========  ========  =========
 
@@ -510,3 +510,33 @@ the period instead of 5 ps. Its rounds kept +15.2 ps, the scan enable's
 round was kept with no pin at or over a limit, and the final report reads
 +10.8 ps of setup and +10.8 ps of hold with no router violation. Sign-off's
 slack and electrical checks on T29 pass (+8.3 ps setup, +11.8 ps hold).
+
+The DRC run on T29 (six cores, 90 minutes) gives the same result as on
+T28: 2,287 markers of M4.W.3, all on the partitions' memory macros
+(``make check-drc-hop_retimer`` passes on them), and no other rule beyond
+those that stock blocks break.
+
+The top's run of every check but DRC on T29 (six cores, 145 minutes, with
+``--record``)::
+
+    PASS  slack        36 of 36 items passed, 1325 s
+    PASS  power        4 of 4 items passed, 2035 s
+    OPEN  ir           0 of 2 items passed, 2926 s
+        fail drop/VDD: 5.5607 % (at most 2.5), 38.9 mV at u_port_ym (107.964, 106.803)
+        fail drop/VSS: 5.7694 % (at most 2.5), 40.4 mV at u_port_xp (497.724, 316.619)
+    PASS  clocks       16 of 16 items passed, 8092 s
+    PASS  exceptions   3 of 3 items passed, 8092 s
+    PASS  lvs          7 of 7 items passed, 8670 s
+    FAIL  levels       1 of 2 items passed, 0 s
+        fail pending/*: nothing fails under the pending row hop_retimer:levels: remove the row
+    SIGNOFF FAIL hop_retimer (not signed off): 25 passed; failed: electrical, levels; open: ir; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+Electrical failed only on the slew row, which had been removed after the
+run read the pending list, and levels only on its own row; both rows are
+gone. The figures (setup +8.3 ps, hold +11.8 ps, power 1,704.9 mW) are now
+in ``runs/signoff.csv``. The project's own checks on T29: flat timing passes
+in both modes at both corners (+0.9 ps setup at SS, at ``eject_flit[1043]``),
+scan shift through 40 chains of 67,170 flops and the routed floorplan
+targets pass, the Y partitions' port registers are up to 22.8 ps early
+against 20 ps, and ``check-ir`` reads 5.94% on VDD and 6.24% on VSS for the
+two levels together, against 3%.
