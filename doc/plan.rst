@@ -703,8 +703,16 @@ Cells and macros take 21,440 um2 of the 39,920 um2 core in P18, 10,768 um2
 of macros and 10,672 um2 of cells, which is 53.7%. The specification's 62%
 would need 34,580 um2, a height of about 173 um at this width. A wheel cut
 would then lose some 27 um of band and keep about 4,700 tracks, against the
-6,097 that the nets of P18 need. The utilization target is therefore open,
-and stands in the sign-off pending list.
+6,097 that the nets of P18 need.
+
+Taking the area from the width instead keeps the height and the cuts. The
+rx strip, the table columns and the wheel are set by their macros and pins
+(156.58 um), so the inner strip would narrow from 43.22 um to 16.5 um, or
+3,297 um2. In P24 that strip holds 3,327 um2 of cells (24,519 instances,
+taps and fillers not counted), more than it would keep, and the launch and
+land registers among them must stay beside the crossbar pins. The
+utilization target is therefore open, and stands in the sign-off pending
+list.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
