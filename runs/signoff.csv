@@ -51,3 +51,17 @@ hop_retimer,setup_slack_ns,0.006813
 hop_retimer,synth_cells,55739
 hop_retimer,timed_endpoints,88274
 hop_retimer,wire_length_um,3.70533e+06
+hop_retimer_b0,bench_cycles,6475
+hop_retimer_b0,bench_hop_latency_cycles,12
+hop_retimer_b0,bench_link_payload_gbps,1444.3
+hop_retimer_b0,bench_traffic_end_ns,1842
+hop_retimer_b0,bench_traffic_start_ns,1116
+hop_retimer_b0,cell_area_um2,15423.5
+hop_retimer_b0,core_area_um2,254196
+hop_retimer_b0,die_area_um2,256497
+hop_retimer_b0,hold_slack_ns,0.0094
+hop_retimer_b0,period_ns,0.709
+hop_retimer_b0,power_mw,1704.91
+hop_retimer_b0,setup_slack_ns,0.007507
+hop_retimer_b0,synth_cells,55703
+hop_retimer_b0,wire_length_um,3.70628e+06
