@@ -635,3 +635,40 @@ in the partition copies, and ``check-ir`` reads 5.94% on VDD and 6.24% on
 VSS for the two levels together, as on T29. The scan shift check (40 chains,
 67,170 flops) and the routed floorplan check (SLVT 11.7%, spares 3.56%,
 farthest flop 27.0 um) pass on T31.
+
+IR drop by layer, and at the specification's macro power
+--------------------------------------------------------
+
+Sign-off's IR run writes its solver script with the layer resistances and
+each instance's power. That script was run again in a scratch folder on the
+routed B12 layout, which has A0's grid, once with one layer's resistance
+set near zero at a time, and once with the memories at the specification's
+power. These are estimates for the diagnosis and not sign-off figures.
+
+=====================================================  ==========
+VDD solved with                                        drop
+=====================================================  ==========
+the sign-off run's resistances and power               5.56%
+M7 and the M6 to M7 vias near zero                     4.24%
+M7 to M8 vias near zero                                5.34%
+M8 near zero                                           2.34%
+M8 and the M7 to M8 vias near zero                     2.26%
+M9 and its vias near zero                              3.83%
+M8 and M9 at 0.48 of their resistance                  3.78%
+=====================================================  ==========
+
+M8 carries the largest share, about 3.2 of the 5.56 points. M8 and M9
+are 1.6 um straps at a pitch of 10 um for each net, so each layer covers
+32% of the die with supply metal. The kit allows a strap width of 2.0 um,
+and at the wide-wire spacing of 1.0 um a pair of nets could repeat every
+6 um, which covers 67%. The last row stands in for that grid by its
+resistance alone, and it still gives 3.78% against the top's 2.5%.
+
+With each 64x64 register file at the specification's 1.1 mW, each table at
+0.9 mW and each ledger register file at 1.4 mW, in place of their Liberty
+power plus those figures, a partition draws 71.4 mW instead of 397.1 mW and
+the top 340 mW instead of 1,705 mW. The same layout then gives 1.12% on VDD
+and 1.16% on VSS, within the top's share, and with the partition's own
+0.38% and 0.47% at the limits' power still within 3% per rail. The top's IR target is missed by the
+memory power that the limits add to the kit's Liberty power, not by the
+grid at the specification's figures.
