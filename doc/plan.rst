@@ -710,9 +710,10 @@ rx strip, the table columns and the wheel are set by their macros and pins
 (156.58 um), so the inner strip would narrow from 43.22 um to 16.5 um, or
 3,297 um2. In P24 that strip holds 3,327 um2 of cells (24,519 instances,
 taps and fillers not counted), more than it would keep, and the launch and
-land registers among them must stay beside the crossbar pins. The
-utilization target is therefore open, and stands in the sign-off pending
-list.
+land registers among them must stay beside the crossbar pins. A trial at
+that width (run P25) placed its worst cut at 71.3% and doubled the overflow
+of the global routes, which then ended in an error. The utilization target
+is therefore open, and stands in the sign-off pending list.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~

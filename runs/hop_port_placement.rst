@@ -50,6 +50,33 @@ west tracks of the wheel's cuts and by the pins, not by area, so a smaller
 outline breaks the cut bound. This target is open and listed in
 signoff/pending.
 
+Run P25 tried the other way, with the width cut to 173.1 um at the full
+height (``DIE_AREA`` and ``CORE_AREA`` of ``flow/hop_port/config.mk`` set to
+0 0 173.1 199.8, everything else as P24). The rx strip, tables and wheel
+keep their places, and the inner strip narrows from 43.22 um to 16.52 um::
+
+    floorplan: die 173.10 x 199.80 um, band 87.34 um, rx strip 11.99 um, inner strip 16.52 um
+    worst cut: 57.3% planned, 71.3% placed, budget 70%
+
+The placed cut at x = 151 um carries 4,429 nets across 6,211 tracks, over
+the 70% bound, where P24's worst placed cut stays at 68.8%. After the clock
+tree the design fills 60% of the core (P24: 52%) with +9.3 ps of setup
+slack (P24: +12.1 ps), but the global router ended in its congestion
+error::
+
+    [INFO GRT-9038] Overflow: 19312 tracks on 13005 gcell edges, 7 edges short of tracks.
+    [INFO GRT-9011] Tightest area (152.8, 143.6) (155.0, 145.9) um: 153% of what detailed routing can fill; 15.3% of the die is above 100%.
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+P24's last iteration leaves 9,910 tracks on 8,393 edges and then finds
+free tracks for all of them. The overflow of P25 is twice that, and it
+grows most on the vertical layers (M3 4,155 and M5 3,539 tracks, against
+474 and 625 in P24). The tightest area lies at the east end of the wheel,
+where the north and south banks meet the inner strip and the wires from
+the banks to the crossbar pins turn north and south, now in 16.5 um
+instead of 43.2 um. The width is therefore kept, and P25 was not taken
+further.
+
 Not run
 -------
 

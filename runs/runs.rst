@@ -440,6 +440,16 @@ SRAM views and is an estimate.
      - 0
      - 10,414
      - partition routing record
+   * - P25
+     - hop_port
+     - global route, 173.1 x 199.8 um (inner strip 16.52 um), stopped by the router's congestion error
+     - +9.3 (clock tree)
+     - 
+     - 
+     - 19,312 tracks over derated capacity, 7 edges short; worst placed cut 71.3%
+     - 
+     - 
+     - partition placement record
    * - T19
      - hop_retimer
      - detailed route, repair, GDS: strip supply, port buffers, partition clock buffers, scan_en free in repair (not kept); IR 3.80% VDD, 4.42% VSS (sign-off)
@@ -682,10 +692,10 @@ SRAM views and is an estimate.
      - B0 ECO record
    * - B12
      - hop_retimer B0
-     - B11 with the clear repeated by two spare inverters, detailed route, GDS; proved equal
-     - +13.6 (flow, extracted), +7.5 (sign-off)
+     - B11 with the clear repeated by two spare inverters, detailed route, GDS; proved equal; whole sign-off (every check but DRC, DRC, and the timing audit again at patience 8)
+     - +13.6 (flow, extracted), +7.5 (sign-off), +0.7 (flat timing)
      - 0
-     - +6.2 (flow), +9.4 (sign-off)
+     - +6.2 (flow), +9.4 (sign-off), +6.2 (flat timing)
      - 
      - 0
      - as A0
