@@ -574,23 +574,96 @@ nets, and the equivalence rule proving the layout equal to the patched RTL::
 The whole sign-off of the B0 top, its DRC, LVS and bench on its netlist,
 and the project's scan shift check were not run on B11 or B12.
 
-The project's scan shift check passes on B12 with the B0 partition of B9
-(40 chains, 67,170 flops). A DRC run and a run of the other checks on B12
-both stopped when the machine's disk filled (``No space left on device``),
-and old build copies were removed. A second run of the checks but DRC, IR,
-clocks, exceptions, constraints, sdc, mutants, coverage, macros and the
-record (``--only``, eight cores) gave::
+The first DRC run and a run of the other checks on B12 both stopped when
+the machine's disk filled (``No space left on device``), and old build
+copies were removed. A second run of the checks but DRC, IR, clocks,
+exceptions, constraints, sdc, mutants, coverage, macros and the record
+(``--only``, eight cores) passed bench, gatesim, grid, rtl, power,
+parasitics, corners, LVS, routing, lock, size, structure, placement,
+crossings and design.
 
-    PASS  bench        15 of 15 items passed, 223 s
-    PASS  gatesim      22 of 22 items passed, 717 s
-    PASS  grid         7 of 7 items passed, 720 s
-    PASS  rtl          7 of 7 items passed, 776 s
-    PASS  power        4 of 4 items passed, 1268 s
-    PASS  parasitics   3 of 3 items passed, 1452 s
-    PASS  corners      11 of 11 items passed, 1453 s
-    PASS  lvs          7 of 7 items passed, 2064 s
-    PASS  routing      6 of 6 items passed, 2992 s
+Whole sign-off of the B0 top on B12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-with lock, size, structure, placement, crossings and design passing as
-well. The B0 top's DRC, IR, clocks, exceptions, constraints, sdc, mutants,
-coverage and macros checks have not been run on B12.
+The whole sign-off was then run on B12 as on T31: every check but DRC in
+one run (six cores, with ``--record``), and DRC alone beside it. Because B0
+keeps A0's cells, macros and grid, the B0 top's rows for IR and M4.W.3 were
+listed in ``signoff/pending`` before the run, with A0's figures. The run of
+every check but DRC ended::
+
+    PASS  frozen       7 of 7 items passed, 592 s
+    PASS  mutants      2 of 2 items passed, 1412 s
+    PASS  slack        36 of 36 items passed, 1506 s
+    PASS  power        4 of 4 items passed, 1682 s
+    OPEN  ir           0 of 2 items passed, 2156 s
+        fail drop/VDD: 5.5607 % (at most 2.5), 38.9 mV at u_port_ym (107.964, 106.803)
+        fail drop/VSS: 5.7694 % (at most 2.5), 40.4 mV at u_port_xp (497.724, 316.619)
+    ERROR clocks       0 of 1 items passed, 5225 s
+        error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    PASS  lvs          7 of 7 items passed, 5771 s
+    PASS  routing      6 of 6 items passed, 7031 s
+    SIGNOFF FAIL hop_retimer_b0 (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; open: ir; not applicable: antenna, rebuilt, faults, record; not run: drc
+
+The 24 checks that passed are lock, size, structure, placement, design,
+equiv, crossings, bench, coverage, frozen, gatesim, rtl, mutants,
+parasitics, electrical, slack, corners, grid, power (1,704.9 mW), macros,
+LVS, routing, levels and goals. The IR figures are those of T31 to the
+last digit. Clocks, sdc, constrained and exceptions share one timing audit,
+which stopped at its time-out: the B0 configuration had the default
+patience of 3, where the A0 configuration has had 8 since T17. The B0
+configuration now has 8 as well.
+
+The four checks were run again alone at patience 8 (``--only``, six
+cores, 110 minutes)::
+
+    PASS  clocks       16 of 16 items passed, 6568 s
+    PASS  exceptions   3 of 3 items passed, 6569 s
+    PASS  constrained  19 of 19 items passed, 6569 s
+    PASS  sdc          21 of 21 items passed, 6578 s
+    figures: timed_endpoints=88276 exceptions=20 excepted_endpoints=1488 max_delays_ns=5.709
+
+With them, 28 checks of the B0 top pass on B12, and IR and DRC are open
+on their rows, as on the A0 top. That run was made without ``--record``,
+so ``runs/signoff.csv`` holds the B0 top's figures of the first run only.
+
+The DRC run (six cores, 83 minutes)::
+
+    OPEN  drc          3 of 4 items passed, 4999 s
+        fail rule/M4.W.3: 2031 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (534.10, 154.42) in hop_retimer, ...
+
+Its M4.W.3 markers are those of T31, at the same places (the two lists
+compare equal), on the partitions' register files and tables. ``make check-drc-hop_retimer`` on the B0 databases passes::
+
+    PASS drc hop_retimer: 2031 markers of M4.W.3, all on memory macros in the partition copies
+
+The project's own checks on B12 with the B0 partition of B9:
+
+================================  =========================================
+Check                             Result
+================================  =========================================
+scan shift, partition             pass, 8 chains, 13,190 flops
+scan shift, top                   pass, 40 chains, 67,170 flops
+flat timing, partition            pass, +7.2 ps setup at SS, +6.7 ps hold
+                                  at FF
+flat timing, top                  pass, +0.7 ps setup at SS, +6.2 ps hold
+                                  at FF
+port register clocks              pass, partition within 16.5 ps, the
+                                  partitions' port registers in the top
+                                  within 17.1 ps
+IR of both levels (check-ir)      fail, 5.94% VDD, 6.24% VSS against 3%
+================================  =========================================
+
+The top's flat setup slack is 9.2 ps below A0's (+9.9 ps), on a path that
+the ECO does not touch::
+
+    u_eject.u_egress.g_out[3].bank[1014]$_DFF_P_/QN to eject_flit[1014]
+
+The output budget counts from the register whose clock arrival lies
+nearest the mean. In the flat hierarchy of A0 that register stands in the
+crossbar and shares most of its clock path with the eject register, so the
+path takes 22.2 ps of reconvergence credit and has +12.0 ps. In B0 the
+nearest register is one inside ``u_port_yp``, whose clock comes 0.6 ps
+earlier, the credit falls to 11.5 ps and the path has +0.7 ps. The arrival
+is 793.8 ps in both. The top timed alone with the partition's slow view
+and the flow's parasitics, as sign-off times it, gives the same path
++15.0 ps on B12.
