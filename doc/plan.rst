@@ -712,8 +712,10 @@ rx strip, the table columns and the wheel are set by their macros and pins
 taps and fillers not counted), more than it would keep, and the launch and
 land registers among them must stay beside the crossbar pins. A trial at
 that width (run P25) placed its worst cut at 71.3% and doubled the overflow
-of the global routes, which then ended in an error. The utilization target
-is therefore open, and stands in the sign-off pending list.
+of the global routes, which then ended in an error. Halving the pin
+channels to widen the strip again (run P26) kept the cuts within 70% but
+overflowed the channels. The utilization target is therefore open, and
+stands in the sign-off pending list.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~

@@ -74,8 +74,27 @@ grows most on the vertical layers (M3 4,155 and M5 3,539 tracks, against
 474 and 625 in P24). The tightest area lies at the east end of the wheel,
 where the north and south banks meet the inner strip and the wires from
 the banks to the crossbar pins turn north and south, now in 16.5 um
-instead of 43.2 um. The width is therefore kept, and P25 was not taken
-further.
+instead of 43.2 um. P25 was not taken further.
+
+Run P26 kept P25's width and gave the inner strip back 18 of the 26.7 um
+that it had lost, by halving the pin channels of the wheel and of the
+tables from 6 um to 3 um (``channel`` in ``flow/hop_port/floorplan.tcl``)::
+
+    floorplan: die 173.10 x 199.80 um, band 87.34 um, rx strip 11.99 um, inner strip 34.49 um
+    worst cut: 57.3% planned, 69.8% placed, budget 70%
+
+Its cuts keep within the bound and the clock tree leaves +10.0 ps of setup
+slack at 60% utilization, but the global routes overflow far more than
+P25's, inside the north bank's pin channels::
+
+    [INFO GRT-9038] Overflow: 47716 tracks on 32032 gcell edges, 4090 edges short of tracks.
+    [INFO GRT-9011] Tightest area (130.0, 175.6) (132.2, 177.8) um: 213% of what detailed routing can fill; 30.8% of the die is above 100%.
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+M6 alone carries 24,103 tracks of the overflow, against 6,090 in P24. The
+tightest area is the east edge of the fifth channel of the north bank,
+where the wires to the macro pins now have half the room to leave by.
+The width of P24 is therefore kept.
 
 Not run
 -------

@@ -450,6 +450,16 @@ SRAM views and is an estimate.
      - 
      - 
      - partition placement record
+   * - P26
+     - hop_port
+     - global route, 173.1 x 199.8 um with 3 um pin channels (inner strip 34.49 um), stopped by the router's congestion error
+     - +10.0 (clock tree)
+     - 
+     - 
+     - 47,716 tracks over derated capacity, 4,090 edges short; worst placed cut 69.8%
+     - 
+     - 
+     - partition placement record
    * - T19
      - hop_retimer
      - detailed route, repair, GDS: strip supply, port buffers, partition clock buffers, scan_en free in repair (not kept); IR 3.80% VDD, 4.42% VSS (sign-off)
