@@ -98,9 +98,10 @@ $(HOP_PORT_VIEWS)/hop_port.sdc: $(HOP_PORT_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(HOP_PORT_VIEWS)/hop_port_%.lib: $(HOP_PORT)/final.odb $(HOP_PORT_VIEWS)/hop_port.sdc flow/hop_port/views.tcl
-	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/hop_port/views.tcl) RUN_LOG_NAME_STEM=views_$* \
+$(HOP_PORT_VIEWS)/hop_port_%.lib: $(HOP_PORT)/final.odb $(HOP_PORT)/final.spef $(HOP_PORT_VIEWS)/hop_port.sdc flow/views/timing_views.tcl
+	$(HOP_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/views/timing_views.tcl) RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$* TYPICAL_LIB_FILES="$(HOP_PORT_TYPICAL_LIBS)" \
+	  VIEW_DB=$(abspath $(HOP_PORT)/final.odb) VIEW_SPEF=$(abspath $(HOP_PORT)/final.spef) \
 	  VIEW_SDC=$(abspath $(HOP_PORT_VIEWS)/hop_port.sdc) VIEW_DIR=$(abspath $(@D)) > $(@:.lib=.log) 2>&1
 
 $(HOP_PORT_VIEWS)/hop_port.lef: $(HOP_PORT_VIEWS)/hop_port_slow.lib ;
@@ -125,10 +126,11 @@ check-cuts-hop_port: $(HOP_PORT)/place.odb
 # the top, equivalence, own checks and continuous integration
 include flow/hop_retimer/hop_retimer.mk
 include eco/eco.mk
+include flow/views/views.mk
 include tools/equiv.mk
 include checks/checks.mk
 include ci.mk
 include checks/signoff.mk
 
 .PHONY: all
-all: gds-hop_port views-hop_port gds-hop_retimer
+all: gds-hop_port views-hop_port gds-hop_retimer views-hop_retimer

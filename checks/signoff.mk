@@ -16,6 +16,9 @@ HOP_PORT_B0 ?= $(BUILD)/hop_port_b0
 HOP_RETIMER_B0 ?= $(BUILD)/hop_retimer_b0
 SIGNOFF_B0_BUILD ?= gds-hop_port_b0 gds-hop_retimer_b0
 
+# the hand-off views of both revisions, from the layouts above
+SIGNOFF_HANDOFF ?= handoff
+
 # the partition's configurations sort ahead of the top's, whose levels
 # check needs their runs
 SIGNOFF_CONFIGS ?= $(filter-out %.limits.toml,$(sort $(wildcard signoff/*.toml)))
@@ -47,7 +50,7 @@ signoff:
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
 	@passed=0; failed=0; \
-	$(foreach target,$(SIGNOFF_BUILD) $(SIGNOFF_B0_BUILD), \
+	$(foreach target,$(SIGNOFF_BUILD) $(SIGNOFF_B0_BUILD) $(SIGNOFF_HANDOFF), \
 	  $(call signoff_step,$(target),$(MAKE) --no-print-directory $(target))) \
 	$(foreach config,$(SIGNOFF_CONFIGS), \
 	  $(call signoff_step,signoff-$(basename $(notdir $(config))),$(SIGNOFF) run $(config))) \

@@ -102,9 +102,10 @@ $(HOP_PORT_B0_VIEWS)/hop_port.sdc: $(HOP_PORT_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(HOP_PORT_B0_VIEWS)/hop_port_%.lib: $(HOP_PORT_B0)/final.odb $(HOP_PORT_B0_VIEWS)/hop_port.sdc flow/hop_port/views.tcl
-	$(HOP_PORT_B0_FLOW) run RUN_SCRIPT=$(abspath flow/hop_port/views.tcl) RUN_LOG_NAME_STEM=views_$* \
+$(HOP_PORT_B0_VIEWS)/hop_port_%.lib: $(HOP_PORT_B0)/final.odb $(HOP_PORT_B0)/final.spef $(HOP_PORT_B0_VIEWS)/hop_port.sdc flow/views/timing_views.tcl
+	$(HOP_PORT_B0_FLOW) run RUN_SCRIPT=$(abspath flow/views/timing_views.tcl) RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$* TYPICAL_LIB_FILES="$(HOP_PORT_TYPICAL_LIBS)" \
+	  VIEW_DB=$(abspath $(HOP_PORT_B0)/final.odb) VIEW_SPEF=$(abspath $(HOP_PORT_B0)/final.spef) \
 	  VIEW_SDC=$(abspath $(HOP_PORT_B0_VIEWS)/hop_port.sdc) VIEW_DIR=$(abspath $(@D)) > $(@:.lib=.log) 2>&1
 	@test -f $@
 

@@ -64,7 +64,7 @@ $$($(2))/final.odb: $$($(2))/route.odb
 	cp $$($(2)_RESULTS)/6_final.odb $$@
 	for kind in def v sdc spef; do cp $$($(2)_RESULTS)/6_final.$$$$kind $$($(2))/final.$$$$kind; done
 
-$$($(2))/final.def: $$($(2))/final.odb ;
+$$($(2))/final.def $$($(2))/final.v $$($(2))/final.sdc $$($(2))/final.spef: $$($(2))/final.odb ;
 
 $$($(2))/final.gds: $$($(2))/final.odb
 	/usr/bin/time -f 'stream: %e s, %M kB' $$($(2)_FLOW) do-gds
