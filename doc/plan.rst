@@ -703,7 +703,9 @@ Cells and macros take 21,440 um2 of the 39,920 um2 core in P18, 10,768 um2
 of macros and 10,672 um2 of cells, which is 53.7%. The specification's 62%
 would need 34,580 um2, a height of about 173 um at this width. A wheel cut
 would then lose some 27 um of band and keep about 4,700 tracks, against the
-6,097 that the nets of P18 need.
+6,097 that the nets of P18 need. The band would be 60.6 um, under the 75 um
+of the Design review's fix R1, which the floorplan script refuses, so this
+case was counted and not built.
 
 Taking the area from the width instead keeps the height and the cuts. The
 rx strip, the table columns and the wheel are set by their macros and pins
