@@ -636,6 +636,29 @@ VSS for the two levels together, as on T29. The scan shift check (40 chains,
 67,170 flops) and the routed floorplan check (SLVT 11.7%, spares 3.56%,
 farthest flop 27.0 um) pass on T31.
 
+T31: the whole sign-off in one run
+----------------------------------
+
+The top's sign-off on T31 was then run whole, every check in one command
+(ten cores, 137 minutes, with ``--record``), which also tried the DRC
+``tool:`` row again with the same sign-off version::
+
+    OPEN  ir           0 of 2 items passed, 1572 s
+        fail drop/VDD: 5.5607 % (at most 2.5), 38.9 mV at u_port_ym (107.964, 106.803)
+        fail drop/VSS: 5.7694 % (at most 2.5), 40.4 mV at u_port_xp (497.724, 316.619)
+    PASS  lvs          7 of 7 items passed, 1895 s
+    PASS  routing      6 of 6 items passed, 3030 s
+    OPEN  drc          3 of 4 items passed, 3794 s
+        fail rule/M4.W.3: 2031 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+    PASS  clocks       16 of 16 items passed, 7403 s
+    PASS  sdc          21 of 21 items passed, 7416 s
+    SIGNOFF OPEN hop_retimer (not signed off): 27 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure of ``report.json`` equals that of the two runs above but the
+simulation time, and the recorded figures in ``runs/signoff.csv`` did not
+change. The DRC markers are the same 2,031 in the same places, so the
+row stays as it was.
+
 IR drop by layer, and at the specification's macro power
 --------------------------------------------------------
 
