@@ -636,6 +636,26 @@ compare equal), on the partitions' register files and tables. ``make check-drc-h
 
     PASS drc hop_retimer: 2031 markers of M4.W.3, all on memory macros in the partition copies
 
+The B0 top's sign-off on B12 was then run whole, every check in one
+command at patience 8 (ten cores, 174 minutes, with ``--record``)::
+
+    PASS  frozen       7 of 7 items passed, 611 s
+    PASS  slack        36 of 36 items passed, 1418 s
+    OPEN  ir           0 of 2 items passed, 2074 s
+        fail drop/VDD: 5.5607 % (at most 2.5), 38.9 mV at u_port_ym (107.964, 106.803)
+        fail drop/VSS: 5.7694 % (at most 2.5), 40.4 mV at u_port_xp (497.724, 316.619)
+    OPEN  drc          3 of 4 items passed, 4772 s
+        fail rule/M4.W.3: 2031 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+    PASS  clocks       16 of 16 items passed, 8209 s
+    PASS  lvs          7 of 7 items passed, 8707 s
+    PASS  routing      6 of 6 items passed, 10082 s
+    SIGNOFF OPEN hop_retimer_b0 (not signed off): 28 passed; open: ir, drc; not applicable: antenna, rebuilt, faults, record
+
+The DRC markers equal those of the DRC run above, and the figures those of
+the split runs. ``runs/signoff.csv`` now also holds the timing audit's
+figures for the B0 top (88,276 timed endpoints, 20 exceptions), which the
+first run had left out.
+
 The project's own checks on B12 with the B0 partition of B9:
 
 ================================  =========================================

@@ -59,9 +59,13 @@ hop_retimer_b0,bench_traffic_start_ns,1116
 hop_retimer_b0,cell_area_um2,15423.5
 hop_retimer_b0,core_area_um2,254196
 hop_retimer_b0,die_area_um2,256497
+hop_retimer_b0,excepted_endpoints,1488
+hop_retimer_b0,exceptions,20
 hop_retimer_b0,hold_slack_ns,0.0094
+hop_retimer_b0,max_delays_ns,5.709
 hop_retimer_b0,period_ns,0.709
 hop_retimer_b0,power_mw,1704.91
 hop_retimer_b0,setup_slack_ns,0.007507
 hop_retimer_b0,synth_cells,55703
+hop_retimer_b0,timed_endpoints,88276
 hop_retimer_b0,wire_length_um,3.70628e+06
