@@ -151,7 +151,7 @@ capacitance:
    * - ``xb_in_next_valid``, ``xb_in_code``
      - in
      - 509
-     - 200
+     - 180
      - 509
    * - ``xb_out_next_valid``, ``xb_out_next_dest``, ``xb_out_code``
      - out
@@ -161,12 +161,12 @@ capacitance:
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 509
-     - 200
+     - 180
      - 509
    * - ``cfg_ack``, ``cfg_rdata``, ``ready``
      - out
      - 509
-     - 200
+     - 180
      - 509
    * - ``rst_n``
      - in
@@ -206,10 +206,10 @@ buffer, or a pin buffer and a setup, with the clock of the launch or land
 register off the mean, 140 ps in all. The launch, land and register bus
 registers must therefore line the inner edge. The top keeps 549 ps on the
 crossbar outputs and 509 ps on every other port of this kind. The inputs
-leave the partition 200 ps because an input register must take hold buffers for the fast corner,
+leave the partition 180 ps because an input register must take hold buffers for the fast corner,
 and an ungated register's clock runs ahead of the mean at the slow corner,
 where the mean is set by the many gated registers (run P7). The register
-bus outputs take 200 ps as well (run P8), since on the top's side they need
+bus outputs take 180 ps as well (run P8), since on the top's side they need
 only wire and a register, not the crossbar's select. Towards
 the crossbar this covers up to about 300 um of wire to the merge point and
 the select among up to eight sources, whose decode fans out to 1,235 bits.
@@ -218,7 +218,7 @@ about 400 um of wire. For the register bus it covers the wire from the
 register port at the south of the middle column.
 
 The top gives each partition its own reset copy register. Placed beside the
-partition's ``rst_n`` pin, with the test bypass after it, it needs 170 ps.
+partition's ``rst_n`` pin, it needs 170 ps.
 The partition keeps 519 ps to spread the reset over its control registers,
 where synthesis merges it into their next-state logic. ``link_id`` is tied
 at the top beside the pin, and takes 140 ps, so that it can feed the route
@@ -309,16 +309,8 @@ Checks
 ------
 
 Each configuration passes ``signoff validate``, and the design check passes at
-both levels. The early run (ideal clocks, no parasitics) gives SIGNOFF PARTIAL
-at both levels on netlists synthesized from the present RTL with these
-constraints, with every item of the sdc, constrained and exceptions checks
-passed. At the top it ran once with the partition as a box without Liberty,
-and once against a Liberty view written from the partition's synthesized
-netlist, in which the paths into and out of the partitions were judged too.
-
-The crossings check was run on the linked netlists, before scan insertion. It
-passes for the partition. At the top the register port entries pass, and the
-reset entry fails because synthesis builds the test bypass of the partition
-reset copies with a redundant term that reaches each partition's ``rst_n``
-pin from ``rst_n``. No slack, clock tree or parasitic figure has been
-measured yet.
+both levels. The early run (ideal clocks, no parasitics) on each level's
+placed layout gives SIGNOFF PARTIAL, with every item of the sdc, constrained
+and exceptions checks passed. The crossings check passes at both levels. On
+the routed layouts with extracted parasitics the slack check passes in both
+modes at the slow and fast corners at both levels (runs P24 and T31).

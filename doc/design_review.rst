@@ -33,8 +33,8 @@ those of the top-level testbench, named by their plusargs.
      - high
      - One registered wait feeds slot, late and early checks and the stored
        wait. B0 adds t to that value alone.
-     - B0 bench runs with trims 0 to 3 at w = −3, −1, 0, 58 and 61 (not yet
-       written).
+     - B0 bench test ``trim`` (the bench patch in ``eco/``), trims 0 to 3 at
+       w = −3, −1, 0, 58 and 61.
    * - R3
      - With w = 62 the occupancy is set in the edge in which the same slot's
        previous occupants are read and cleared.

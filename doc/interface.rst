@@ -60,7 +60,8 @@ the partitions, behind a port buffer at the top).
      - out
      - 1088
      - clk
-     - outgoing flit, holds its last value while ``tx_valid`` is low
+     - outgoing flit, holds its last value while ``tx_valid`` is low, through
+       a core reset too
    * - ``inject_valid``
      - in
      - 1
@@ -85,7 +86,8 @@ the partitions, behind a port buffer at the top).
      - out
      - 1088
      - clk
-     - ejected flit, holds its last value while ``eject_valid`` is low
+     - ejected flit, holds its last value while ``eject_valid`` is low,
+       through a core reset too
    * - ``sched_count``
      - in
      - 32
@@ -162,7 +164,11 @@ register reads zero in the bits that are not listed. An access completes with
 top register's value before the write, and zero for a partition register.
 When the block is ready and idle, ``reg_ack`` rises at the third ``mgmt_clk``
 edge after the edge that samples ``reg_req`` for a top register, and at the
-fourth for a partition register.
+third or fourth for a partition register, as the phase between the clocks
+falls. Addresses 0x1000 to 0x13FF, listed or not, take the partition
+latency, and every other address the top's. A request sampled before the
+third ``mgmt_clk`` edge after the one at which ``reg_ack`` fell is taken at
+that edge, and the latency counts from it.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -205,7 +211,8 @@ Top registers
    * - 0x0015
      - INJECT_FLITS
      - RO, write clears
-     - inject flits taken
+     - inject flits registered at the inject port, including those that lose
+       at the crossbar
    * - 0x0016
      - EJECT_FLITS
      - RO, write clears
@@ -298,21 +305,21 @@ A write to TABLE_CMD starts a table access and sets BUSY. A write command
 stores TABLE_DATA in the entry. A read command loads TABLE_DATA with the entry.
 BUSY clears when the access is done. The ledger works the same way through
 LEDGER_CMD, LEDGER_DATA_LO and LEDGER_DATA_HI, and a clear command writes a
-zero entry. While BUSY is set, writes to the command register and both data registers are
-ignored. Software polls BUSY before it reads the result or starts the next
-command.
+zero entry. A clear leaves both data registers unchanged. A ledger command
+with operation 0 is ignored entirely, and the read value of LEDGER_CMD keeps
+the last command that was taken. While BUSY is set, writes to the command
+register and both data registers are ignored. Software polls BUSY before it
+reads the result or starts the next command.
 
 Error injection
 ~~~~~~~~~~~~~~~
 
-A ledger command with operation 0 is ignored entirely, and the read value of
-LEDGER_CMD keeps the last command that was taken.
-
 A write to ERR_INJECT with either enable set arms the injection. The next flit
 that the partition places in its wheel is stored with codeword bit A inverted
-(if enable A) and bit B inverted (if enable B), and both enables then clear.
-A bit number above 1,234 changes nothing, and so does bit B when it equals
-bit A with both enabled. Codeword bits are numbered as in
+(if enable A) and bit B inverted (if enable B), and both enables then clear,
+at the place edge of that flit. A bit number above 1,234 changes nothing. Bit
+B equal to bit A with both enabled cancels it, and the flit is stored
+unchanged. Codeword bits are numbered as in
 the specification's SEC-DED codeword section.
 
 Where requests meet

@@ -105,7 +105,7 @@ Schedule entry
      - Use
    * - 23:0
      - offset
-     - Departure offset, added to the injection cycle
+     - Departure offset, unsigned, added to the injection cycle
    * - 26:24
      - output
      - Output code (table below)
@@ -449,8 +449,9 @@ The register port is a four-phase handshake on ``mgmt_clk``. The master drives
 ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises ``reg_req``. The
 block performs the access and raises ``reg_ack``, with ``reg_rdata`` valid
 while ``reg_ack`` is high. The master then drops ``reg_req``, and the block
-drops ``reg_ack``. The master must hold address and data while ``reg_req`` is
-high, and may raise ``reg_req`` again once ``reg_ack`` is low.
+drops ``reg_ack`` at the ``mgmt_clk`` edge that samples ``reg_req`` low. The
+master must hold address and data while ``reg_req`` is high, and may raise
+``reg_req`` again once ``reg_ack`` is low.
 
 The request is carried into ``clk`` as a level through a two-flop
 synchronizer, with the address and data held in ``mgmt_clk`` registers, and
@@ -458,9 +459,11 @@ the acknowledge comes back the same way with the read data held in ``clk``
 registers. Each side takes the held data only after its synchronizer shows the
 level, so the data is stable when it is sampled. On an idle port an access
 to a top register is acknowledged at the third ``mgmt_clk`` edge after the
-one that samples ``reg_req``, and one to a partition register at the fourth. The management side never raises ``reg_ack`` while
-``reg_req`` is low. The port never waits on traffic: table and ledger accesses are
-started by a register write and complete later, shown by a busy bit.
+one that samples ``reg_req``, and one to a partition register at the third
+or fourth, as the phase between the clocks falls. The management side never
+raises ``reg_ack`` while ``reg_req`` is low. The port never waits on traffic:
+table and ledger accesses are started by a register write and complete
+later, shown by a busy bit.
 
 Partition registers are reached over a register bus from the top to each
 partition, on ``clk``, registered on both sides of the partition boundary.
@@ -508,9 +511,13 @@ The block is ready when the core reset has ended and both sweeps are done. The
 minimum length of ``rst_n`` is 300 ``clk`` cycles with ``clk`` running, which
 covers the two synchronizer flops, the partition copy and the longer sweep.
 A reset of that length sweeps both memories from any start state, and the
-block is ready a few cycles after it ends. After a shorter reset the sweeps
-go on to their end and the block is ready at most 256 cycles later, but from
-power-up a shorter reset can leave some table entries unswept.
+links take flits from the fifth ``clk`` edge after the one that first samples
+``rst_n`` high, and the inject port from the sixth. After a shorter reset, or
+a further reset during the sweeps, the sweeps go on to their end. The inject
+port then takes flits by the 263rd ``clk`` edge after the one that first
+samples the last reset low, and the links by one edge earlier, or as after a
+full reset if that is later. From power-up a shorter reset can leave some
+table entries unswept.
 
 A core reset alone, while ``mgmt_clk`` keeps running:
 
@@ -544,6 +551,8 @@ The minimum length of ``mgmt_rst_n`` is 8 ``mgmt_clk`` cycles with
   dropped its acknowledge, which takes at most three ``clk`` cycles. A request
   raised in the first cycle after the reset is held until then and then
   performed.
+- After the reset the first request is sampled at the second ``mgmt_clk``
+  edge after the one that first samples ``mgmt_rst_n`` high.
 
 While either reset is asserted ``reg_ack`` stays low, so the port accepts no
 transfer while the logic behind it is in reset.

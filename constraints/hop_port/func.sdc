@@ -43,7 +43,7 @@ set_input_delay {*}$outside -max 480 $count
 set_input_delay {*}$outside -min 60 $count
 
 # crossbar, registered on both sides; the partition keeps 140 ps at its
-# outputs and 200 ps at its inputs, where hold buffers for the fast corner
+# outputs and 180 ps at its inputs, where hold buffers for the fast corner
 # must fit beside an ungated register's early clock at the slow one
 set crossbar_in [get_ports {xb_in_next_valid xb_in_code*}]
 set crossbar_out [get_ports {xb_out_next_valid* xb_out_next_dest* xb_out_code*}]
@@ -53,7 +53,7 @@ set_output_delay {*}$outside -max 549 $crossbar_out
 set_output_delay {*}$outside -min 0 $crossbar_out
 
 # register bus and status, registered on both sides; the partition keeps
-# 200 ps either way, since the top's side is wire and a register, without
+# 180 ps either way, since the top's side is wire and a register, without
 # the crossbar's select
 set register_in [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set register_out [get_ports {cfg_ack cfg_rdata* ready}]
