@@ -1,7 +1,8 @@
 # continuous integration: every step runs, its log goes to build/ci, and the
-# summary line counts the steps that passed and failed. A failing own step
-# counts as passed only while signoff/pending lists it as ci-STEP with its
-# figure; the sign-off command reads its own rows there itself.
+# summary line counts the steps that passed and failed. A failing own check
+# counts as passed only while every item that fails has its own row
+# ci-STEP/ITEM in signoff/pending with the figure measured now; the
+# sign-off command reads its own rows there itself.
 
 CI_OUT := $(BUILD)/ci
 
@@ -24,7 +25,7 @@ define ci_lane
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
 	    verdict=passed; \
-	  elif grep -q "^ci-$$step " signoff/pending 2>/dev/null; then \
+	  elif tclsh checks/listed.tcl ci-$$step $(CI_OUT)/$$step.log signoff/pending > $(CI_OUT)/$$step.listed 2>&1; then \
 	    verdict="failed as listed in signoff/pending"; \
 	  else \
 	    verdict=FAILED; \
@@ -44,10 +45,10 @@ ci:
 	for step in $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS); do \
 	  if grep -q " passed in \| failed as listed " $(CI_OUT)/$$step.verdict 2>/dev/null; then \
 	    passed=$$((passed + 1)); \
-	    grep -q " failed as listed " $(CI_OUT)/$$step.verdict && tail -5 $(CI_OUT)/$$step.log; \
+	    grep -q " failed as listed " $(CI_OUT)/$$step.verdict && cat $(CI_OUT)/$$step.listed; \
 	  else \
 	    failed=$$((failed + 1)); \
-	    echo "ci: $$step FAILED"; tail -25 $(CI_OUT)/$$step.log; \
+	    echo "ci: $$step FAILED"; tail -25 $(CI_OUT)/$$step.log; cat $(CI_OUT)/$$step.listed 2>/dev/null; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

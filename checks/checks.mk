@@ -2,7 +2,8 @@ CHECKS := $(BUILD)/checks
 include tools/sim.mk
 
 # floorplan and scan targets of a placed level, against the flow's settings
-# a bad input: make build/checks/bad/hop_port.def, then
+# a bad input: make build/checks/bad/hop_port.def (BAD_ITEMS=pins for that
+# item's fault alone), then
 # make check-floorplan-hop_port FLOORPLAN_DEF=build/checks/bad/hop_port.def
 FLOORPLAN_KEYS := TECH_LEF SC_LEF ADDITIONAL_LEFS MAX_ROUTING_LAYER CORE_AREA
 
@@ -23,9 +24,10 @@ check-floorplan-hop_port check-floorplan-hop_retimer: check-floorplan-%: $(CHECK
 	  exit $$status
 
 # the placed DEF is read as it stands, never rebuilt from here
+BAD_ITEMS ?= all
 $(CHECKS)/bad/%.def: $(CHECKS)/%/settings.txt checks/bad_floorplan.tcl FORCE
 	@mkdir -p $(@D)
-	FLOW_LIB_DIR=flow/lib FLOORPLAN_SETTINGS=$< FLOORPLAN_DEF=$(BUILD)/$*/place.def BAD_DEF=$@ \
+	FLOW_LIB_DIR=flow/lib FLOORPLAN_SETTINGS=$< FLOORPLAN_DEF=$(BUILD)/$*/place.def BAD_DEF=$@ BAD_ITEMS="$(BAD_ITEMS)" \
 	  $(PNR) checks/bad_floorplan.tcl > $(@:.def=.log) 2>&1
 
 # control outputs after reset, in four states, from the top RTL

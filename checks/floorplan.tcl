@@ -536,12 +536,16 @@ item layers {
 
 # spare cells: share of the cell area, and the distance of every flop to
 # the middle of a cluster
-item spares {
+proc spare_census {} {
+  global spare_census
+  if {[info exists spare_census]} {
+    return $spare_census
+  }
   set cell_area 0.0
   set spare_area 0.0
   set clusters [dict create]
   set logic_flops {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![is_logic_cell $master]} {
       continue
@@ -559,8 +563,22 @@ item spares {
   if {[dict size $clusters] == 0} {
     error "no spare cells"
   }
+  set spare_census [dict create cell_area $cell_area spare_area $spare_area clusters $clusters logic_flops $logic_flops]
+  return $spare_census
+}
+
+item spare-share {
+  set census [spare_census]
+  set share [percent [dict get $census spare_area] [dict get $census cell_area]]
+  list [expr {$share >= 2.0}] [format "%.2f%% (at least 2)" $share] \
+    [format ", %.0f of %.0f um2 of cells in %d clusters" [dict get $census spare_area] \
+    [dict get $census cell_area] [dict size [dict get $census clusters]]]
+}
+
+item spare-reach {
+  set census [spare_census]
   set centers {}
-  dict for {cluster points} $clusters {
+  dict for {cluster points} [dict get $census clusters] {
     set x 0.0
     set y 0.0
     foreach point $points {
@@ -571,7 +589,7 @@ item spares {
   }
   set farthest 0.0
   set beyond 0
-  foreach inst $logic_flops {
+  foreach inst [dict get $census logic_flops] {
     lassign [inst_center $inst] x y
     set nearest 1e9
     foreach center $centers {
@@ -582,9 +600,8 @@ item spares {
       incr beyond
     }
   }
-  set share [percent $spare_area $cell_area]
-  list [expr {$share >= 2.0 && $beyond == 0}] [format "%.2f%% (at least 2), farthest flop %.1f um (at most 30)" $share $farthest] \
-    [format ", %d clusters, %.0f um2 of cells, %d flops beyond" [dict size $clusters] $cell_area $beyond]
+  list [expr {$beyond == 0}] [format "%.1f um (at most 30)" $farthest] \
+    [format " from a cluster to the farthest flop, %d flops beyond" $beyond]
 }
 
 # threshold voltage mix, over the cells that hold logic

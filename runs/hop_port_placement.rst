@@ -96,6 +96,36 @@ tightest area is the east edge of the fifth channel of the north bank,
 where the wires to the macro pins now have half the room to leave by.
 The width of P24 is therefore kept.
 
+Floorplan check in CI
+---------------------
+
+The floorplan check of the placed partition fails on its utilization alone
+in every build. CI had counted the whole step as passed while
+``signoff/pending`` held any row for it, so a fault in any other item (pins,
+macros, chains, routing layers, spares or SLVT share) would have passed CI
+too. CI now counts a failed check as listed only when every item that fails
+has its own row, keyed by step and item, that gives the figure measured. The
+row for utilization gives P24's placed figure, 48.5% (53.7% routed). The
+spare item is now two, share and reach, so that each can fail alone.
+
+On a copy of P24's placement with one link pin moved to the crossbar edge
+(``BAD_ITEMS=pins``), the CI step fails::
+
+    FAIL floorplan hop_port: utilization 48.5% (target 62), pins 1 misplaced
+    listed: ci-floorplan-hop_port/utilization 48.5%
+    not listed: ci-floorplan-hop_port/pins 1 has no row
+    0 passed, 1 failed
+
+On P24's own placement it passes as listed::
+
+    ci: floorplan-hop_port failed as listed in signoff/pending in 3 s
+    listed: ci-floorplan-hop_port/utilization 48.5%
+    1 passed, 0 failed
+
+Hand-written logs were not listed either where the utilization read 51.9%
+against the row's 48.5%, or where the step failed before the check printed
+its items.
+
 Not run
 -------
 
