@@ -106,7 +106,7 @@ if {[$block getName] eq "hop_port"} {
     move_pin "tx_flit\[7\]" M7 [expr {$die_left + 0.04}] 100.0
   }
 } else {
-  # a cell and a gap in the sensor keep-out, an east partition unmirrored,
+  # a cell, a wire and a gap in the sensor keep-out, an east partition unmirrored,
   # a wide channel, a pin on M8 and the clock off centre
   if {[fault sensor]} {
     foreach blockage [$block getBlockages] {
@@ -122,6 +122,14 @@ if {[$block getName] eq "hop_port"} {
         odb::dbObstruction_destroy $obstruction
       }
     }
+    set x [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
+    set wire [odb::dbWire_create [odb::dbNet_create $block bad_sensor_wire]]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [[$block getTech] findLayer M3] ROUTED
+    $encoder addPoint $x [expr {[$keepout yMin] - [dbu 1.0]}]
+    $encoder addPoint $x [expr {[$keepout yMax] + [dbu 1.0]}]
+    $encoder end
   }
   if {[fault macros]} {
     set partition [$block findInst u_port_xp]

@@ -23,24 +23,29 @@ check-floorplan-hop_port check-floorplan-hop_retimer: check-floorplan-%: $(CHECK
 	    { tail -2 $(CHECKS)/$*/floorplan.log; echo "FAIL floorplan $*: stopped before the end, see $(CHECKS)/$*/floorplan.log"; status=1; }; \
 	  exit $$status
 
-# the placed DEF is read as it stands, never rebuilt from here
+# the placed DEF, or that of BAD_STAGE, is read as it stands, never rebuilt
+# from here
 BAD_ITEMS ?= all
+BAD_STAGE ?= place
 $(CHECKS)/bad/%.def: $(CHECKS)/%/settings.txt checks/bad_floorplan.tcl FORCE
 	@mkdir -p $(@D)
-	FLOW_LIB_DIR=flow/lib FLOORPLAN_SETTINGS=$< FLOORPLAN_DEF=$(BUILD)/$*/place.def BAD_DEF=$@ BAD_ITEMS="$(BAD_ITEMS)" \
+	FLOW_LIB_DIR=flow/lib FLOORPLAN_SETTINGS=$< FLOORPLAN_DEF=$(BUILD)/$*/$(BAD_STAGE).def BAD_DEF=$@ BAD_ITEMS="$(BAD_ITEMS)" \
 	  $(PNR) checks/bad_floorplan.tcl > $(@:.def=.log) 2>&1
 
-# control outputs after reset, in four states, from the top RTL
+# control outputs after reset, in four states, from the top RTL; B0 names
+# the patched copy as XSTATE_SOURCE
 # a bad input: make build/checks/bad/hop_register_mgmt.sv, then
 # make check-xstate XSTATE_REPLACE=build/checks/bad/hop_register_mgmt.sv
-XSTATE := $(CHECKS)/xstate
+XSTATE := $(CHECKS)/xstate$(REVISION)
+XSTATE_SOURCE ?= .
 XSTATE_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-XSTATE_RTL = $(foreach file,$(shell sed -e '/^\#/d' rtl/hop_retimer.f) $(wildcard rtl/models/*.sv), \
+XSTATE_RTL = $(foreach file,$(addprefix $(XSTATE_SOURCE)/,$(shell sed -e '/^\#/d' $(XSTATE_SOURCE)/rtl/hop_retimer.f)) \
+  $(wildcard $(XSTATE_SOURCE)/rtl/models/*.sv), \
   $(if $(filter $(notdir $(file)),$(notdir $(XSTATE_REPLACE))),$(XSTATE_REPLACE),$(file)))
 
 .PHONY: check-xstate
 
-check-xstate:
+check-xstate: $(if $(filter-out .,$(XSTATE_SOURCE)),$(XSTATE_SOURCE)/patched.stamp)
 	@mkdir -p $(XSTATE)
 	@printf '%s\n' $(XSTATE_RTL) checks/xstate_tb.sv > $(XSTATE)/files.f
 	@$(call simulate,$(XSTATE)/files.f,$(XSTATE_CELLS),xstate_tb,1) > $(XSTATE)/sim.log 2>&1; status=$$?; \
@@ -200,11 +205,11 @@ $(ROUTED)/bad/late_clock.v: $(HOP_PORT)/final.v
 # sign-off command's runs at both levels
 # a bad input: make build/checks/routed/bad/ir.json, then
 # make check-ir IR_REPORTS="build/signoff/hop_port/report.json build/checks/routed/bad/ir.json"
-IR_REPORTS ?= $(BUILD)/signoff/hop_port$(IR_REVISION)/report.json $(BUILD)/signoff/hop_retimer$(IR_REVISION)/report.json
+IR_REPORTS ?= $(BUILD)/signoff/hop_port$(REVISION)/report.json $(BUILD)/signoff/hop_retimer$(REVISION)/report.json
 
 check-ir:
 	@mkdir -p $(ROUTED)
-	@$(call routed_check,tclsh checks/ir_levels.tcl $(IR_REPORTS),$(ROUTED)/ir$(IR_REVISION).log,ir); \
+	@$(call routed_check,tclsh checks/ir_levels.tcl $(IR_REPORTS),$(ROUTED)/ir$(REVISION).log,ir); \
 	exit $$status
 
 # a partition's report as a top's, with a drop of 2.9% on every rail
@@ -218,14 +223,14 @@ $(ROUTED)/bad/ir.json: $(IR_BAD_FROM)
 # copies, which that run does not draw as their pins
 # a bad input: make build/checks/routed/bad/drc_violations.txt, then
 # make check-drc-hop_retimer DRC_VIOLATIONS=build/checks/routed/bad/drc_violations.txt
-DRC_VIOLATIONS ?= $(BUILD)/signoff/hop_retimer$(IR_REVISION)/drc/violations.txt
+DRC_VIOLATIONS ?= $(BUILD)/signoff/hop_retimer$(REVISION)/drc/violations.txt
 DRC_RULES ?= M4.W.3
 
 check-drc-hop_retimer:
 	@mkdir -p $(ROUTED)
 	@export DRC_LEVEL=hop_retimer DRC_RULES=$(DRC_RULES) DRC_VIOLATIONS=$(DRC_VIOLATIONS) \
 	  DRC_TOP_DEF=$(TOP_FINAL)/final.def DRC_PORT_ODB=$(PORT_FINAL)/final.odb; \
-	$(call routed_check,$(PNR) checks/drc_nested.tcl,$(ROUTED)/drc$(IR_REVISION).log,drc hop_retimer); \
+	$(call routed_check,$(PNR) checks/drc_nested.tcl,$(ROUTED)/drc$(REVISION).log,drc hop_retimer); \
 	exit $$status
 
 # one marker moved to the middle of the die, among the top's own cells
@@ -243,12 +248,14 @@ $(ROUTED)/%/settings.txt: FORCE
 
 check-final-floorplan-hop_port: FINAL_DEF = $(PORT_FINAL)/final.def
 check-final-floorplan-hop_retimer: FINAL_DEF = $(TOP_FINAL)/final.def
-# the final DEF has lost the routing blockages, so those of the routed DEF,
-# which the router kept to, stand in for them
-check-final-floorplan-hop_port: ROUTED_DEF = $(PORT_FINAL)/route.def
-check-final-floorplan-hop_retimer: ROUTED_DEF = $(TOP_FINAL)/route.def
+# the final DEF has lost the routing blockages, so those of the A0 routed
+# DEF, which the router kept to, stand in for them; B0 keeps A0's floorplan,
+# and its ECO routes without them, so the check counts its wires there too
+check-final-floorplan-hop_port: ROUTED_DEF = $(HOP_PORT)/route.def
+check-final-floorplan-hop_retimer: ROUTED_DEF = $(HOP_RETIMER)/route.def
 check-final-floorplan-hop_port check-final-floorplan-hop_retimer: check-final-floorplan-%: $(ROUTED)/%/settings.txt
+	@test -f $(ROUTED_DEF) || { echo "FAIL floorplan $*: no routed DEF $(ROUTED_DEF)"; exit 1; }
 	@export FLOW_LIB_DIR=flow/lib FLOORPLAN_SETTINGS=$< FLOORPLAN_DEF=$(FINAL_DEF); \
 	export FLOORPLAN_ROUTED_BLOCKAGES="$$(sed -n '/^BLOCKAGES/,/^END BLOCKAGES/p' $(ROUTED_DEF) | grep -- '- LAYER')"; \
-	$(call routed_check,$(PNR) checks/floorplan.tcl,$(ROUTED)/$*/floorplan.log,floorplan $*); \
+	$(call routed_check,$(PNR) checks/floorplan.tcl,$(ROUTED)/$*/floorplan$(REVISION).log,floorplan $*); \
 	exit $$status

@@ -57,8 +57,23 @@ proc level_of {layer_name} {
   return [$layer getRoutingLevel]
 }
 
+# a spare counts while every input but clock and scan stays on its cluster's
+# tie net, so that the spares that B0 rewires count as logic
 proc is_spare {inst} {
-  return [regexp {^spare_\d+_\d+$} [$inst getName]]
+  if {![regexp {^spare_\d+_\d+$} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {![$iterm isInputSignal] || [$mterm getSigType] eq "CLOCK" || [$mterm getName] in {SI SE}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc is_sequential {inst} {
@@ -207,6 +222,70 @@ proc source_port {net} {
   }
   set source_of($start) $result
   return $result
+}
+
+# wire segments, vias and grid shapes on the routing levels up to top_level
+# that enter a box; the ECO of B0 routes on a database without blockages, so
+# its wires are counted rather than the blockages trusted
+proc routing_inside {left bottom right top top_level} {
+  set signal 0
+  set grid 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          set layer [$shape getTechLayer]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getBlockVia]
+            }
+            set layer [$via getBottomLayer]
+          }
+          if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $top_level &&
+              [$shape xMin] < $right && [$shape xMax] > $left && [$shape yMin] < $top && [$shape yMax] > $bottom} {
+            incr grid
+          }
+        }
+      }
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous ""
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [$decoder getPoint]
+        if {$previous ne "" && [[$decoder getLayer] getRoutingLevel] <= $top_level} {
+          lassign $previous x0 y0
+          lassign $point x1 y1
+          if {min($x0, $x1) < $right && max($x0, $x1) > $left && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+            incr signal
+          }
+        }
+        set previous $point
+      } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA || $opcode == $::odb::dbWireDecoder_VIA} {
+        set via [expr {$opcode == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        if {$previous ne "" && [[$via getBottomLayer] getRoutingLevel] <= $top_level} {
+          lassign $previous x y
+          if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            incr signal
+          }
+        }
+      } elseif {$opcode == $::odb::dbWireDecoder_JUNCTION} {
+        set previous [$decoder getPoint]
+      } elseif {$opcode != $::odb::dbWireDecoder_RECT && $opcode != $::odb::dbWireDecoder_RULE &&
+                $opcode != $::odb::dbWireDecoder_ITERM && $opcode != $::odb::dbWireDecoder_BTERM} {
+        set previous ""
+      }
+    }
+    odb::delete_dbWireDecoder $decoder
+  }
+  return [list $signal $grid]
 }
 
 # utilization
@@ -391,8 +470,15 @@ if {$level eq "hop_retimer"} {
     if {$inside > 0} {
       lappend wrong "$inside cells inside"
     }
+    lassign [routing_inside [dbu $left] [dbu $bottom] [dbu $right] [dbu $top] [level_of M5]] signal grid
+    if {$signal > 0} {
+      lappend wrong "$signal signal wires or vias on M1 to M5 inside"
+    }
+    if {$grid > 0} {
+      lappend wrong "$grid grid shapes on M1 to M5 inside"
+    }
     list [expr {[llength $wrong] == 0}] [format "%.2f x %.2f um" [expr {$right - $left}] [expr {$top - $bottom}]] \
-      [format " at %.2f %.2f, %.2f um north of centre, placement and M1 to M5 blocked%s" \
+      [format " at %.2f %.2f, %.2f um north of centre, placement and M1 to M5 blocked and free of wires%s" \
       $left $bottom [expr {($bottom + $top) / 2 - $middle_y}] [faults $wrong]]
   }
 

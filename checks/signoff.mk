@@ -23,13 +23,11 @@ SIGNOFF_HANDOFF ?= handoff
 # check needs their runs
 SIGNOFF_CONFIGS ?= $(filter-out %.limits.toml,$(sort $(wildcard signoff/*.toml)))
 
-# own checks; B0 keeps the A0 placement and its unknown-state run is that
-# of the A0 RTL, so neither check is repeated on it,
-# and its spare share is expected to fall below the target
+# own checks, each run on A0 and again on B0's RTL and layouts
 SIGNOFF_CHECKS ?= check-xstate check-scan-hop_port check-scan-hop_retimer check-timing-hop_port check-timing-hop_retimer \
   check-clocks-hop_port check-clocks-hop_retimer check-ir check-drc-hop_retimer check-final-floorplan-hop_port check-final-floorplan-hop_retimer
-SIGNOFF_B0_CHECKS ?= $(filter-out check-xstate check-final-floorplan-%,$(SIGNOFF_CHECKS))
-SIGNOFF_B0_VARIABLES := PORT_FINAL=$(HOP_PORT_B0) TOP_FINAL=$(HOP_RETIMER_B0) IR_REVISION=_b0
+SIGNOFF_B0_CHECKS ?= $(SIGNOFF_CHECKS)
+SIGNOFF_B0_VARIABLES := PORT_FINAL=$(HOP_PORT_B0) TOP_FINAL=$(HOP_RETIMER_B0) REVISION=_b0 XSTATE_SOURCE=$(B0_SOURCE)
 
 .PHONY: signoff
 

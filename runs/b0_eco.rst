@@ -448,9 +448,8 @@ On the A0 layout of P23 the B0 partition misses setup by 32.1 ps at
 sign-off (51 endpoints), which also gives the B0 top a minimum period miss
 at the partition clock pins. The B0 top routes on T25 with the port nets
 held (B7), and so it does on T26 (B8). Neither B0 level had a whole
-sign-off run on these layouts. The
-spare-cell share of B0 is below the target by the spares taken, as the
-requirements allow.
+sign-off run on these layouts, and their spare-cell share was not
+measured.
 
 B0 on the A0 layouts of P24 and T28
 -----------------------------------
@@ -687,3 +686,50 @@ earlier, the credit falls to 11.5 ps and the path has +0.7 ps. The arrival
 is 793.8 ps in both. The top timed alone with the partition's slow view
 and the flow's parasitics, as sign-off times it, gives the same path
 +15.0 ps on B12.
+
+Floorplan check and four-state run of B0
+----------------------------------------
+
+``make signoff`` had left the routed floorplan check and the four-state run
+out of the B0 checks. Both now run on B0 as on A0: the floorplan check on
+the B0 layouts (``PORT_FINAL`` and ``TOP_FINAL`` naming the B0 folders),
+and the four-state run on the patched RTL copy that holds the trim flops
+and the ledger-saturation flop (``XSTATE_SOURCE``). They ran on B9 and B12
+rebuilt in an empty build folder, whose ECOs again took 48 and 37 spares
+and rerouted 77 and 78 nets, and whose final report on the B0 top again
+read +13.6 ps of setup and +6.2 ps of hold.
+
+A spare now counts as spare only while every input but clock and scan
+stays on its cluster's tie net, so the spares that the ECO rewires count
+as logic. The final DEF holds no routing blockages, and B0's ECO routes on
+that database, so the sensor keep-out item also counts the signal wires,
+vias and grid shapes on M1 to M5 inside the keep-out. The blockages
+themselves are read from A0's routed DEF, since B0 keeps A0's floorplan.
+
+=====================  ==============  ==============  ==============  ==============
+Item                   P24             B9              T31             B12
+=====================  ==============  ==============  ==============  ==============
+utilization            53.7% (fail)    53.7% (fail)
+spare share            2.64%           2.57%           3.56%           3.54%
+spare reach            26.9 um         26.9 um         27.0 um         27.0 um
+SLVT share             15.8%           15.8%           11.7%           11.7%
+sensor keep-out                                        no wire inside  no wire inside
+pins, macros, chains,  pass            pass            pass            pass
+layers, channels
+=====================  ==============  ==============  ==============  ==============
+
+The four-state run passes on the B0 RTL::
+
+    PASS xstate: 1197 clk and 170 mgmt_clk edges, 0 unknown control outputs, 9 register accesses, 1 flits out on links, 1 on eject
+
+and fails with the acknowledge register left without its reset::
+
+    FAIL xstate: 3121 clk and 442 mgmt_clk edges, 439 unknown control outputs, 0 register accesses, 0 flits out on links, 0 on eject, no acknowledge at address 0001
+
+B0 keeps the spare-cell share target at both levels, so no B0 row is
+needed for it. The B0 partition misses utilization by A0's figure, and
+stands in ``signoff/pending`` with it. The keep-out's wire count fails on a
+copy of T31's final DEF with one M3 wire drawn across the keep-out and one
+cell moved into it (``BAD_STAGE=final BAD_ITEMS=sensor``)::
+
+    sensor       FAIL 44.16 x 44.16 um at 280.70 237.70, 48.04 um north of centre, placement and M1 to M5 blocked and free of wires (1 cells inside; 1 signal wires or vias on M1 to M5 inside)
