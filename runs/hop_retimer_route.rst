@@ -659,6 +659,17 @@ simulation time, and the recorded figures in ``runs/signoff.csv`` did not
 change. The DRC markers are the same 2,031 in the same places, so the
 row stays as it was.
 
+The DRC check alone was tried once more on T31 rebuilt in an empty build
+folder from the flow of c1a446f, with the same sign-off version 1.6d (eight
+cores, 126 minutes)::
+
+    OPEN  drc          3 of 4 items passed, 7546 s
+        fail rule/M4.W.3: 2031 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (534.10, 154.42) in hop_retimer, ...
+    PASS drc hop_retimer: 2031 markers of M4.W.3, all on memory macros in the partition copies
+
+The count is the same, and the own check holds every marker to a memory
+macro, so the row stays.
+
 IR drop by layer, and at the specification's macro power
 --------------------------------------------------------
 
