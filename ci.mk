@@ -1,6 +1,7 @@
 # continuous integration: every step runs, its log goes to build/ci, and the
 # summary line counts the steps that passed and failed. A failing own check
-# counts as passed only while every item that fails has its own row
+# counts as passed only while it reached its own verdict, that verdict names
+# exactly the items that fail, and each of them has its own row
 # ci-STEP/ITEM in signoff/pending with the figure measured now; the
 # sign-off command reads its own rows there itself.
 
@@ -75,3 +76,21 @@ ci-equiv-%: FORCE
 
 ci-floorplan-%: $(BUILD)/%/place.def FORCE
 	$(MAKE) --no-print-directory check-floorplan-$*
+
+# a bad input: the partition's floorplan check with its tool ended after the
+# first item, then
+# tclsh checks/listed.tcl ci-floorplan-hop_port build/checks/bad/ci-floorplan-hop_port.log signoff/pending
+# The tool is ended by a watch on its log, so a check that ends first gives
+# no bad log.
+$(CHECKS)/bad/ci-floorplan-hop_port.log: $(BUILD)/hop_port/place.def FORCE
+	@mkdir -p $(@D)
+	@rm -f $(CHECKS)/hop_port/floorplan.log
+	@$(MAKE) --no-print-directory check-floorplan-hop_port > $@ 2>&1 & \
+	check=$$!; \
+	until grep -q '^  utilization ' $(CHECKS)/hop_port/floorplan.log 2>/dev/null || ! kill -0 $$check 2>/dev/null; do sleep 0.01; done; \
+	tool=$$(pgrep -s 0 -x -f '$(PNR) checks/floorplan.tcl'); \
+	test -n "$$tool" && kill -KILL $$tool; \
+	wait; \
+	if grep -q -E '^(PASS|FAIL) ' $(CHECKS)/hop_port/floorplan.log || ! grep -q '^  utilization ' $@; then \
+	  echo "the check was not stopped between its first item and its verdict"; rm $@; exit 1; \
+	fi

@@ -126,6 +126,35 @@ Hand-written logs were not listed either where the utilization read 51.9%
 against the row's 48.5%, or where the step failed before the check printed
 its items.
 
+A check that stopped after its first item was still listed. When the tool
+ends before the check's verdict, the rule prints the item lines written so
+far and its own ``FAIL floorplan hop_port: stopped before the end`` line,
+and CI took that line for the verdict and the utilization line for the only
+failed item, so the items that were never judged passed with it. CI now
+lists a step only when the log holds exactly one verdict line, the check's
+own for that level, and it names each failed item line with its figure, in
+order. An item that could not be checked is never listed.
+
+The tool was ended by its process id once the first item was in the check's
+log (``make build/checks/bad/ci-floorplan-hop_port.log``, and once through
+``make ci`` with the floorplan step alone). The earlier rule lists that log
+and passes the step; the present one fails it::
+
+    ci: floorplan-hop_port FAILED in 2 s
+      utilization  FAIL 48.5% (target 62), cells 8578 and macros 10768 um2 in a core of 39920 um2
+      pins         ok   0 misplaced, links 2178 west, crossbar 3714 east
+      pins         ok   0 misplaced, links 2178 west, crossbar 3714 east
+    Killed
+    FAIL floorplan hop_port: stopped before the end, see build/checks/hop_port/floorplan.log
+    not listed: ci-floorplan-hop_port: the verdict gives 'stopped before the end' where the item line fails 'utilization' with '48.5% (target 62), ...'
+    0 passed, 1 failed
+
+On P24's placement the step is still listed by its utilization alone, and
+with one link pin moved (``BAD_ITEMS=pins``) it still fails on the pins
+item. Logs edited by hand were not listed where the verdict was removed,
+named another level, left out a failed item, or gave ``cannot check`` as
+the utilization figure.
+
 Not run
 -------
 
